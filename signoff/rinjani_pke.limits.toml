@@ -1,5 +1,7 @@
 kind = "block"
 kit = "asap7"
+# A ceiling, not the plan: twice the planned 80,000 cells, because synthesis
+# settings alone move the count by about half.
 cells = 160000
 
 [timing]
@@ -97,3 +99,11 @@ max = 1.0
 figure = "pixel_rate_gpixel_s"
 value = "256.0 * bench_workload_spectra / (bench_workload_cycles * period_ns)"
 min = 10.8
+
+# OUTLINE
+# Fixed at RTL freeze: a die of 347.328 x 175.23 um, from 62% starting
+# utilization at 2:1, with the width on the 1.728 um abutment grid.
+[[goal]]
+figure = "die_area_um2"
+min = 60850
+max = 60875
