@@ -62,11 +62,16 @@ Clocks and resets
   delay, which the Liberty models carry.
 * ``fabric_clk`` enters on the north edge. It is asynchronous to
   ``core_clk``.
-* ``core_rst_n`` must be one net for the whole row, deasserted synchronously
-  to ``core_clk``. Every chain link then leaves reset in the same cycle with
-  full credit. An instance must never be reset alone while its neighbours
-  run, because words in flight across its edges would be lost with their
-  credits.
+* ``core_rst_n`` must rise on the same ``core_clk`` edge at every instance
+  of the row, so every chain link leaves reset in the same cycle with full
+  credit. One net cannot do this across a row of about 2.8 mm. The chip
+  retimes the reset on its clock spine: the same number of register stages
+  from its source to every instance, with the last stage within reach of
+  each instance's southwest corner and clocked from a spine tap balanced to
+  the block's insertion delay. The pair builds exactly this, with one stage
+  at the port and one at each corner.
+* An instance must never be reset alone while its neighbours run, because
+  words in flight across its edges would be lost with their credits.
 * ``fabric_rst_n`` is the AHB-Lite bus reset, deasserted synchronously to
   ``fabric_clk``. The slave answers the first transfer after it.
 * ``core_rst_n`` must stay low for at least 32 ``core_clk`` cycles and

@@ -375,9 +375,11 @@ words. A word that meets an empty input buffer and a credit leaves on
 ``chain_out`` three cycles after it arrived, and never later than four cycles
 while the east side holds credit.
 
-All instances of a row share ``core_rst_n``, so every link leaves reset in the
-same cycle with full credit. A block must not be reset alone while its
-neighbours run (see the integration notes).
+Every instance of a row must see ``core_rst_n`` rise on the same
+``core_clk`` edge, so every link leaves reset in the same cycle with full
+credit. The chip delivers the reset through retiming registers with the same
+number of stages to every instance (see the integration notes). A block must
+not be reset alone while its neighbours run.
 
 Registers
 ---------

@@ -21,8 +21,9 @@ Levels
    * - ``rinjani_pke``
      - the hardened block, the product
    * - ``rinjani_pke_pair``
-     - two instances abutted west to east, a strip of chip clock spine and
-       port buffers, used to prove the abutment and the chain timing
+     - two instances abutted west to east with strips of chip clock spine,
+       reset retiming and port buffers around them, used to prove the
+       abutment, the chain timing and the row's reset
 
 Data path
 ---------
@@ -322,9 +323,11 @@ Size
 
 The first synthesis at ``LANES = 16`` gave 55,415 cells (55,401 standard
 cells and 14 macros) with 15,424 registers, in 8,966 um2 of standard cells by
-Liberty. The plan allowed 8 to 16 lanes to come nearest 80,000 cells, and 16
-is the largest, so the block keeps 16 lanes and one beat per cycle. Placement,
-the clock tree and repair bring it to about 69,000 placed cells.
+Liberty. Placement, the clock tree and repair bring it to about 69,000 placed
+cells, which is the block's size. Sixteen lanes is the top of the allowed
+range of 8 to 16, so no setting of the RTL comes nearer the 80,000 cells first
+estimated. The sign-off ceiling is 160,000 cells, twice that estimate, because
+synthesis settings alone move the count by about half.
 
 Floorplan
 ---------
@@ -418,3 +421,64 @@ and wire. Chain and timestamp outputs carry an output delay of 458 ps, so
 that each side of an abutment uses at most 260 ps. Their inputs may use the
 458 ps that the neighbour's 260 ps output leaves. Spectrum ports have 330 ps
 outside and 410 ps inside, and the AHB ports 1.25 ns of their 2.5 ns.
+
+Pair level
+----------
+
+The pair stands for a stretch of the chip's row. It holds two instances
+abutted west to east at their LEF size and narrow strips around them that do
+what the chip does at each instance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - strip
+     - size
+     - contents
+   * - south
+     - 17.28 um high, full width
+     - ``core_clk`` spine, core reset retiming, buffers of the south ports
+   * - north
+     - 8.64 um high, full width
+     - ``fabric_clk`` spine and ``fabric_rst_n``, buffers of the north ports
+   * - west and east
+     - 8.64 um wide (five abutment grid steps), full height
+     - the chain and timestamp ports at the die edge, one buffer each
+
+The pair is therefore 2 x 347.328 + 2 x 8.64 = 711.936 um wide and
+17.28 + 175.23 + 8.64 = 201.15 um tall. The south and north strip heights
+are whole multiples of the row height and of every horizontal track pitch,
+and the west and east strip widths of the abutment grid, so every block pin
+stays on the pair's tracks.
+
+**Reset retiming.** One reset net cannot reach a row of eight instances
+(about 2.8 mm) within a cycle. The pair's single ``core_rst_n`` net missed
+setup at SS by 94.4 ps into instance 0 and 71.1 ps into instance 1, because
+the branch to instance 1 spent 263 ps crossing one block. The reset is
+therefore retimed on the spine: one register at the port and one register at
+each instance's southwest corner, so every instance sees the port's value two
+``core_clk`` edges later, on the same edge. The registers have no reset of
+their own, so a reset held at the port for its minimum length flushes them.
+Each register is clocked from a spine tap of its own, delayed to the mean
+arrival at the blocks' registers, so the hop from the corner register into the
+block sees the same clock as the block's own reset register. A row of eight
+follows the same rule: the same number of stages from the port to every
+instance, with the last at each instance's corner.
+
+**Edge ports.** Each chain and timestamp port of the pair stands at the die
+edge at the same offset and on the same layer as the block pin behind it, with
+a buffer in the west or east strip and a routed wire to the pin. The strips
+have no rows in the band of chain pins (the pins' offsets plus 1.08 um), so
+no rail or strap via lies across the wires, and the buffers sit in the rows
+just above and below the band. West and east ports keep the blocks' pin
+partner rule, so a further pair could abut this one.
+
+**Timing views.** The pair reads each block through its Liberty views at one
+corner a session. Delay arcs are written from the block without derates, and
+the pair derates them by 5% early and late like any cell. Check arcs are
+written from the block with its derates, so they already hold the early and
+late figures of the paths inside, and are not derated again. The pair's
+setup repair runs in a session with the slow corner alone and its hold repair
+in one with the fast corner alone, so each reads its own corner's clock
+arrival.
+
