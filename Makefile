@@ -135,26 +135,55 @@ equiv: $(ROUTE)/final.v
 .PHONY: equiv equiv-synth
 
 # VIEWS
-# The block's hand-off views from the routed database: abstract, netlist, pin
-# order, and Liberty with SPEF at each corner, one corner a session.
+# The block's hand-off views from the routed database: abstract, netlists with
+# and without supply pins, pin order, an SDC for each mode, and Liberty with
+# SPEF at each corner, one corner a session. Each Liberty view joins the delay
+# arcs of the nominal block with the checks of the derated one.
 VIEWS := $(BUILD)/views
+VIEW_DEF := $(ROUTE)/final.def
 VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
 VIEW_LIBS_ss := $(SLOW_LIBS)
 VIEW_LIBS_tt := $(TYPICAL_LIBS)
 VIEW_LIBS_ff := $(FAST_LIBS)
 export FLOW_RCX_RULES := $(RCX_RULES)
 
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).pins &: $(ROUTE)/final.def flow/views/abstract.tcl
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_DEF) flow/views/constraints.tcl constraints/$(DESIGN)_%.sdc
 	mkdir -p $(VIEWS)
-	FLOW_IN=$(ROUTE)/final.def FLOW_OUT=$(VIEWS) $(call layout,flow/views/abstract.tcl,$(VIEWS)/abstract.log)
-$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef &: $(ROUTE)/final.def flow/views/timing.tcl $(FUNC_SDC)
+	FLOW_IN=$(VIEW_DEF) FLOW_OUT=$(VIEWS) VIEW_MODE=$* VIEW_MODE_SDC=constraints/$(DESIGN)_$*.sdc VIEW_LIBS='$(SLOW_LIBS)' \
+	  $(call layout,flow/views/constraints.tcl,$(VIEWS)/constraints_$*.log)
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pg.v $(VIEWS)/$(DESIGN).pins &: $(VIEW_DEF) flow/views/abstract.tcl $(VIEWS)/$(DESIGN)_func.sdc
 	mkdir -p $(VIEWS)
-	FLOW_IN=$(ROUTE)/final.def FLOW_OUT=$(VIEWS) VIEW_CORNER=$* VIEW_LIBS='$(VIEW_LIBS_$*)' \
+	FLOW_IN=$(VIEW_DEF) FLOW_OUT=$(VIEWS) VIEW_SDC=$(VIEWS)/$(DESIGN)_func.sdc \
+	  $(call layout,flow/views/abstract.tcl,$(VIEWS)/abstract.log)
+$(VIEWS)/%_nominal.lib $(VIEWS)/%_derated.lib $(VIEWS)/$(DESIGN)_%.spef &: $(VIEW_DEF) flow/views/timing.tcl $(FUNC_SDC)
+	mkdir -p $(VIEWS)
+	FLOW_IN=$(VIEW_DEF) FLOW_OUT=$(VIEWS) VIEW_CORNER=$* VIEW_LIBS='$(VIEW_LIBS_$*)' \
 	  $(call layout,flow/views/timing.tcl,$(VIEWS)/timing_$*.log)
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/%_nominal.lib $(VIEWS)/%_derated.lib scripts/merge_view_arcs.py
+	python3 scripts/merge_view_arcs.py --nominal $(VIEWS)/$*_nominal.lib --derated $(VIEWS)/$*_derated.lib --output $@
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(corner)_nominal.lib $(VIEWS)/$(corner)_derated.lib)
 
-VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef .v .pins $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef .v _pg.v .pins $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
 views: $(VIEW_FILES)
 .PHONY: views
+
+# The merge must refuse a derated model whose checks read as the nominal
+# one's, as from a writer that leaves the derates out of the checks too.
+test-merge-view-arcs:
+	python3 scripts/merge_view_arcs.py --nominal tests/cases/flat_timing/view_model.lib \
+	  --derated tests/cases/flat_timing/view_model.lib --output /dev/null 2>&1 | grep "the checks carry no derate"
+.PHONY: test-merge-view-arcs
+
+# RELEASED VIEWS
+# The abstract, Liberty and pin order that the pair reads, committed under
+# views/ and held equal to the built ones by the sign-off command.
+RELEASED_VIEWS := $(addprefix $(DESIGN),.lef .pins $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
+release-views: $(addprefix $(VIEWS)/,$(RELEASED_VIEWS))
+	mkdir -p views
+	cp $^ views/
+.PHONY: release-views
 
 # ECO
 # A scripted stage on the routed database that repairs what timing and the
@@ -359,18 +388,23 @@ PAIR_BUILD := build/flow/$(PAIR)
 PAIR_JSON := design.json
 PAIR_FUNC_SDC := constraints/$(PAIR)_func.sdc
 PAIR_SHIFT_SDC := constraints/$(PAIR)_shift.sdc
-BLOCK_LEF := $(VIEWS)/$(DESIGN).lef
-BLOCK_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+
+# The block's released LEF and Liberty, as the chip reads them. Its GDS
+# comes from the build.
+BLOCK_LEF := views/$(DESIGN).lef
+BLOCK_LIBS := $(foreach corner,$(VIEW_CORNERS),views/$(DESIGN)_$(corner).lib)
+BLOCK_SLOW_LIB := views/$(DESIGN)_ss.lib
+BLOCK_FAST_LIB := views/$(DESIGN)_ff.lib
 
 PAIR_SYNTH := $(PAIR_BUILD)/synth
-PAIR_SYNTH_INPUTS := $(PAIR_JSON) rtl/$(PAIR).sv $(PAIR_FUNC_SDC) $(BLOCK_LEF) $(VIEWS)/$(DESIGN)_ss.lib tools/synth.tcl tools/tools.mk flow/platform.mk
-$(PAIR_SYNTH)/inputs.sha: $(BLOCK_LEF) $(VIEWS)/$(DESIGN)_ss.lib FORCE
+PAIR_SYNTH_INPUTS := $(PAIR_JSON) rtl/$(PAIR).sv $(PAIR_FUNC_SDC) $(BLOCK_LEF) $(BLOCK_SLOW_LIB) tools/synth.tcl tools/tools.mk flow/platform.mk
+$(PAIR_SYNTH)/inputs.sha: $(BLOCK_LEF) $(BLOCK_SLOW_LIB) FORCE
 	$(call stamp,pair synth,$(PAIR_SYNTH_INPUTS),$(PAIR),NONE)
 $(PAIR_SYNTH)/synth.v: private TOP := $(PAIR)
 $(PAIR_SYNTH)/synth.v: private RTL_FILES := rtl/$(PAIR).sv
 $(PAIR_SYNTH)/synth.v: private RTL_INCLUDES :=
 $(PAIR_SYNTH)/synth.v: private RTL_DEFINES :=
-$(PAIR_SYNTH)/synth.v: private MACRO_LIBS := $(VIEWS)/$(DESIGN)_ss.lib
+$(PAIR_SYNTH)/synth.v: private MACRO_LIBS := $(BLOCK_SLOW_LIB)
 $(PAIR_SYNTH)/synth.v: private MACRO_LEFS := $(BLOCK_LEF)
 $(PAIR_SYNTH)/synth.v: private FUNC_SDC := $(PAIR_FUNC_SDC)
 $(PAIR_SYNTH)/synth.v: $(PAIR_SYNTH)/inputs.sha
@@ -381,7 +415,8 @@ pair-synth: $(PAIR_SYNTH)/synth.v
 # FLAT TIMING
 # Every crossing between the two blocks, timed flat from both routed netlists
 # with their SPEF and again from the blocks' Liberty, one corner a session.
-# The two must agree within 5 ps.
+# The flat view joins the blocks' port nets across the boundary. The two must
+# agree within 5 ps.
 FLAT := $(PAIR_BUILD)/flat
 FLAT_PAIR_NETLIST ?= $(PAIR_SYNTH)/synth.v
 FLAT_TOLERANCE_PS := 5
@@ -390,7 +425,7 @@ FLAT_LIBS_tt := $(TYPICAL_LIBS)
 FLAT_LIBS_ff := $(FAST_LIBS)
 FLAT_SCRIPT_INPUTS := scripts/flat_timing.tcl $(PAIR_FUNC_SDC) $(FLAT_PAIR_NETLIST)
 
-$(FLAT)/flat_%.tsv: $(FLAT_SCRIPT_INPUTS) $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_%.spef
+$(FLAT)/flat_%.tsv: $(FLAT_SCRIPT_INPUTS) scripts/flat_view_parasitics.py $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_%.spef
 	mkdir -p $(FLAT)
 	FLAT_VIEW=flat FLAT_CORNER=$* FLAT_LIBS='$(FLAT_LIBS_$*)' FLAT_MACRO_LIBS='$(MACRO_LIBS)' \
 	  FLAT_BLOCK_NETLIST=$(VIEWS)/$(DESIGN).v FLAT_BLOCK_SPEF=$(VIEWS)/$(DESIGN)_$*.spef \
@@ -403,7 +438,7 @@ $(FLAT)/model_%.tsv: $(FLAT_SCRIPT_INPUTS) $(VIEWS)/$(DESIGN)_%.lib
 	  $(call layout,scripts/flat_timing.tcl,$(FLAT)/model_$*.log)
 
 check-flat-timing: $(foreach corner,$(VIEW_CORNERS),$(FLAT)/flat_$(corner).tsv $(FLAT)/model_$(corner).tsv)
-	python3 scripts/compare_flat_timing.py --tolerance $(FLAT_TOLERANCE_PS) \
+	python3 scripts/compare_flat_timing.py --tolerance $(FLAT_TOLERANCE_PS) --worst 3 \
 	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(FLAT)/flat_$(corner).tsv $(FLAT)/model_$(corner).tsv)
 test-check-flat-timing:
 	! python3 scripts/compare_flat_timing.py --tolerance $(FLAT_TOLERANCE_PS) \
@@ -419,9 +454,9 @@ test-check-pin-partners:
 
 # PAIR LAYOUT
 # The pair's stages read the blocks' LEF and their slow and fast Liberty.
-PAIR_FLOW_COMMON := flow/pair/setup.tcl flow/pair/settings.tcl $(PAIR_FUNC_SDC) $(BLOCK_LEF) $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
+PAIR_FLOW_COMMON := flow/pair/setup.tcl flow/pair/settings.tcl $(PAIR_FUNC_SDC) $(BLOCK_LEF) $(BLOCK_SLOW_LIB) $(BLOCK_FAST_LIB)
 PAIR_ENV = FLOW_TOP=$(PAIR) FLOW_SDC=$(PAIR_FUNC_SDC) PAIR_BLOCK_LEF=$(BLOCK_LEF) \
-  PAIR_BLOCK_SLOW_LIB=$(VIEWS)/$(DESIGN)_ss.lib PAIR_BLOCK_FAST_LIB=$(VIEWS)/$(DESIGN)_ff.lib
+  PAIR_BLOCK_SLOW_LIB=$(BLOCK_SLOW_LIB) PAIR_BLOCK_FAST_LIB=$(BLOCK_FAST_LIB)
 
 PAIR_FLOOR := $(PAIR_BUILD)/floorplan
 $(PAIR_FLOOR)/floorplan.def: $(PAIR_SYNTH)/synth.v $(PAIR_FLOW_COMMON) flow/pair/floorplan.tcl flow/pair/power_grid.tcl

@@ -16,20 +16,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 0 [get_ports scan_en]
 
 # DERATES
+# The blocks' Liberty views carry their delay arcs without derates, so these
+# apply to them as to any cell. Their setup and hold checks were written from
+# the derated block and already hold its clock and data derates, so no
+# cell_check derate is set.
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-
-# The blocks' Liberty views were written with the 5% derates already in every
-# arc, so their own arcs are not derated a second time. Where the blocks are
-# read as netlists for flat timing, no such view is loaded and the global
-# derates apply inside them.
-set block_views [get_lib_cells -quiet */rinjani_pke]
-if {[llength $block_views]} {
-    set_timing_derate -early -cell_delay 1.0 $block_views
-    set_timing_derate -late -cell_delay 1.0 $block_views
-}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -126,3 +126,26 @@ scheme = "qualified"
 from = ["u_cdc.config_word"]
 to = ["u_cdc.cfg_floor", "u_cdc.cfg_fraction", "u_cdc.cfg_point_base", "u_cdc.cfg_start_threshold"]
 reason = "the configuration word is held by the fabric until the core acknowledges; the core loads it on the synchronized request toggle"
+
+# RELEASED VIEWS
+# The pair and the chip read the block through these copies, which
+# make release-views takes from make views.
+[[rebuilt]]
+committed = "views/rinjani_pke.lef"
+built = "build/flow/rinjani_pke/views/rinjani_pke.lef"
+
+[[rebuilt]]
+committed = "views/rinjani_pke.pins"
+built = "build/flow/rinjani_pke/views/rinjani_pke.pins"
+
+[[rebuilt]]
+committed = "views/rinjani_pke_ss.lib"
+built = "build/flow/rinjani_pke/views/rinjani_pke_ss.lib"
+
+[[rebuilt]]
+committed = "views/rinjani_pke_tt.lib"
+built = "build/flow/rinjani_pke/views/rinjani_pke_tt.lib"
+
+[[rebuilt]]
+committed = "views/rinjani_pke_ff.lib"
+built = "build/flow/rinjani_pke/views/rinjani_pke_ff.lib"

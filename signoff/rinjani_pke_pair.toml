@@ -25,9 +25,9 @@ sdc = ["constraints/rinjani_pke_pair_shift.sdc"]
 # HARDENED BLOCK
 [[macro]]
 name = "rinjani_pke"
-lef = "build/flow/rinjani_pke/views/rinjani_pke.lef"
+lef = "views/rinjani_pke.lef"
 gds = "build/flow/rinjani_pke/gds/rinjani_pke.gds"
-lib = { slow = "build/flow/rinjani_pke/views/rinjani_pke_ss.lib", typical = "build/flow/rinjani_pke/views/rinjani_pke_tt.lib", fast = "build/flow/rinjani_pke/views/rinjani_pke_ff.lib" }
+lib = { slow = "views/rinjani_pke_ss.lib", typical = "views/rinjani_pke_tt.lib", fast = "views/rinjani_pke_ff.lib" }
 
 # MEMORIES INSIDE THE BLOCK
 [[macro]]
@@ -41,10 +41,6 @@ model = ["models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
-
-# DERATES INSIDE THE BLOCKS
-[timing]
-depth_derates = "the blocks' Liberty views are written with the 5% derates in every arc, so the pair sets 1.0 on those views alone and derates its own cells and wires by 5%"
 
 # BOUNDARY CLOCKS
 # The SDC times the ports against a virtual clock for each domain, whose

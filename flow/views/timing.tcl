@@ -35,7 +35,22 @@ extract_parasitics -ext_model_file $::env(FLOW_RCX_RULES)
 write_spef $::env(FLOW_OUT)/rinjani_pke_$corner.spef
 read_spef $::env(FLOW_OUT)/rinjani_pke_$corner.spef
 
-# MODEL
+# SRAMS OFF THE DELAY ARCS
+# The delay arcs are taken from the block without derates, and the pair adds
+# its 5%. An SRAM on such an arc would then miss the other 5% that its
+# typical-only view carries, so none may reach a port.
+set srams [get_cells -filter "ref_name =~ fake*" *]
+set sram_outputs [get_pins -of_objects $srams -filter "direction == output"]
+set through_sram [find_timing_paths -through $sram_outputs -to [all_outputs] -path_delay min_max]
+if {[llength $through_sram]} {
+    error "[llength $through_sram] paths run from an SRAM output to a port"
+}
+
+# MODELS
+# Checks come from the derated block and delay arcs from the nominal one.
+# scripts/merge_view_arcs.py joins them into the view.
 report_worst_slack -max
 report_worst_slack -min
-write_timing_model -library_name rinjani_pke_$corner $::env(FLOW_OUT)/rinjani_pke_$corner.lib
+write_timing_model -library_name rinjani_pke_$corner $::env(FLOW_OUT)/${corner}_derated.lib
+unset_timing_derate
+write_timing_model -library_name rinjani_pke_$corner $::env(FLOW_OUT)/${corner}_nominal.lib
