@@ -471,12 +471,18 @@ $(PAIR_PLACE)/place.def: $(PAIR_FLOOR)/floorplan.def $(PAIR_FLOW_COMMON) flow/pa
 PAIR_CTS := $(PAIR_BUILD)/cts
 $(PAIR_CTS)/cts.def: $(PAIR_PLACE)/place.def $(PAIR_FLOW_COMMON) flow/pair/cts.tcl
 	mkdir -p $(PAIR_CTS)
-	$(PAIR_ENV) FLOW_IN=$(PAIR_PLACE)/place.def FLOW_OUT=$(PAIR_CTS) $(call layout,flow/pair/cts.tcl,$(PAIR_CTS)/cts.log)
+	$(PAIR_ENV) PAIR_CORNERS=slow FLOW_IN=$(PAIR_PLACE)/place.def FLOW_OUT=$(PAIR_CTS) $(call layout,flow/pair/cts.tcl,$(PAIR_CTS)/cts.log)
+
+# Hold is repaired with the fast corner alone, after setup with the slow one.
+PAIR_HOLD := $(PAIR_BUILD)/hold
+$(PAIR_HOLD)/hold.def: $(PAIR_CTS)/cts.def $(PAIR_FLOW_COMMON) flow/pair/hold.tcl
+	mkdir -p $(PAIR_HOLD)
+	$(PAIR_ENV) PAIR_CORNERS=fast FLOW_IN=$(PAIR_CTS)/cts.def FLOW_OUT=$(PAIR_HOLD) $(call layout,flow/pair/hold.tcl,$(PAIR_HOLD)/hold.log)
 
 PAIR_ROUTE := $(PAIR_BUILD)/route
-$(PAIR_ROUTE)/final.def: $(PAIR_CTS)/cts.def $(PAIR_FLOW_COMMON) flow/pair/route.tcl
+$(PAIR_ROUTE)/final.def: $(PAIR_HOLD)/hold.def $(PAIR_FLOW_COMMON) flow/pair/route.tcl
 	mkdir -p $(PAIR_ROUTE)
-	$(PAIR_ENV) FLOW_IN=$(PAIR_CTS)/cts.def FLOW_OUT=$(PAIR_ROUTE) $(call layout,flow/pair/route.tcl,$(PAIR_ROUTE)/route.log)
+	$(PAIR_ENV) PAIR_CORNERS=slow FLOW_IN=$(PAIR_HOLD)/hold.def FLOW_OUT=$(PAIR_ROUTE) $(call layout,flow/pair/route.tcl,$(PAIR_ROUTE)/route.log)
 
 # The block's GDS joins the cells' layouts, so that each instance is streamed
 # from its own routed layout.
@@ -492,11 +498,12 @@ $(PAIR_GDS)/$(PAIR).gds: $(PAIR_ROUTE)/final.def $(GDS)/$(DESIGN).gds
 pair-floorplan: $(PAIR_FLOOR)/floorplan.def
 pair-place: $(PAIR_PLACE)/place.def
 pair-cts: $(PAIR_CTS)/cts.def
+pair-hold: $(PAIR_HOLD)/hold.def
 pair-route: $(PAIR_ROUTE)/final.def
 pair-gds: $(PAIR_GDS)/$(PAIR).gds
 pair-early: $(PAIR_PLACE)/place.def
 	signoff run signoff/$(PAIR).toml --early $< --out build/signoff/$(PAIR).early
-.PHONY: pair-floorplan pair-place pair-cts pair-route pair-gds pair-early
+.PHONY: pair-floorplan pair-place pair-cts pair-hold pair-route pair-gds pair-early
 
 SIGNOFF_LEVELS += $(PAIR)
 signoff-build-$(PAIR): pair-gds

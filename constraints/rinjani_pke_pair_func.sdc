@@ -32,18 +32,24 @@ set_load 6 [get_ports -filter "direction == output" spec_*]
 set_load 10 [get_ports -filter "direction == output" {ahb_* irq}]
 
 # BOUNDARY CLOCKS
-# The pair holds no register of its own, so a port budget counted from the
-# clock at the port would leave out the blocks' insertion delay, which their
-# Liberty views carry in every arc. Each domain gets a virtual clock instead,
-# whose source latency is the clock's mean arrival at the blocks' registers:
-# the arrival at the blocks' clock pins plus the blocks' own insertion, taken
-# midway between the least and the greatest sum in this session. Before the
-# tree that is the blocks' insertion alone. Where a session holds two corners,
-# setup takes the later corner's arrival and hold the earlier one's. Synthesis
-# has no latency report and times the ports from the clock edge.
+# A port budget counted from the clock at the port would leave out the blocks'
+# insertion delay, which their Liberty views carry in every arc. Each domain
+# gets a virtual clock instead, whose source latency is the clock's mean
+# arrival at the blocks' registers: the arrival at the blocks' clock pins plus
+# the blocks' own insertion, taken midway between the least and the greatest
+# sum in this session. Before the tree that is the blocks' insertion alone.
+# The pair's own reset registers are left out of the window while it is read,
+# because before their taps are built they are clocked straight from the port.
+# Where a session holds two corners, setup takes the later corner's arrival and
+# hold the earlier one's. Synthesis has no latency report and times the ports
+# from the clock edge.
 set scenes {}
 foreach scene [expr {[info commands sta::scenes] ne "" ? [sta::scenes] : {}}] {
     lappend scenes [expr {[info commands $scene] ne "" ? [$scene name] : $scene}]
+}
+set own_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+    if {![string match u_pke* [get_full_name $pin]]} { lappend own_clock_pins $pin }
 }
 foreach clock {core_clk fabric_clk} {
     set register_arrival($clock) {0 0}
@@ -52,7 +58,9 @@ foreach clock {core_clk fabric_clk} {
     foreach scene [expr {[llength $scenes] ? $scenes : {{}}}] {
         set command [list report_clock_latency -include_internal_latency -clocks $clock]
         if {$scene ne ""} { lappend command -scenes $scene }
+        if {[llength $own_clock_pins]} { set_disable_timing $own_clock_pins }
         with_output_to_variable report $command
+        if {[llength $own_clock_pins]} { unset_disable_timing $own_clock_pins }
         if {![regexp {rise -> rise.*?\n\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency} $report -> early late]} {
             error "no clock latency through the blocks for $clock"
         }

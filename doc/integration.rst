@@ -13,29 +13,70 @@ Views
    :header-rows: 1
 
    * - view
+     - corner, mode
      - use
    * - GDS
-     - the block's layout with its cells; the SRAM macros are the kit's
-       abstracts
-   * - LEF
-     - the abstract for placement and routing: outline, pins on M4 to M7,
-       obstructions up to M7
-   * - Liberty at SS, TT and FF
-     - timing of the ports with the clock insertion delay included, each
-       written from a session with that corner alone
-   * - netlist and SPEF
-     - for flat timing across the row
-   * - SDC
-     - the block's functional and shift constraints
-   * - pin order
-     - each pin's edge, offset and layer, one line a pin
+     - 
+     - the layout with its cells; the SRAM macros are the kit's abstracts
+   * - LEF (``views/rinjani_pke.lef``)
+     - 
+     - outline 347.328 x 175.230 um, signal pins on M4 to M7, obstructions
+       over M1 to M7, VDD and VSS straps on M7 as supply pins
+   * - Liberty (``views/rinjani_pke_ss.lib``, ``_tt.lib``, ``_ff.lib``)
+     - SS, TT, FF; both modes
+     - port timing with the clock insertion delay in every arc
+   * - netlist (``rinjani_pke.v``, ``rinjani_pke_pg.v``)
+     - 
+     - without and with supply pins
+   * - SPEF
+     - SS, TT, FF
+     - for flat timing of a row
+   * - SDC (``rinjani_pke_func.sdc``, ``rinjani_pke_shift.sdc``)
+     - func, shift
+     - the block's constraints with every number and reference pin
+       resolved; each stands alone
+   * - pin order (``views/rinjani_pke.pins``)
+     - func
+     - each pin's edge, offset, layer, direction, clock and budget
 
-``make views`` writes them from the routed block into
-``build/flow/rinjani_pke/views/``. The Liberty views include the 5% derates
-of the block's own timing, so a top that reads them must not derate the
-block's arcs again. They are written from the functional constraints
-without a driving cell and with ``scan_en`` free, so one view serves both
-modes.
+``make views`` writes all of them from the routed block into
+``build/flow/rinjani_pke/views/``. ``make release-views`` copies the LEF, the
+Liberty views and the pin order to ``views/``, which the pair reads, and
+sign-off holds the copies equal to a fresh build.
+
+Each Liberty view is written in a session with its corner alone, from the
+functional constraints without driving cells and with ``scan_en`` free, so
+one view serves both modes. Its delay arcs (clock to output and clock
+latency) carry no derate, so a top derates them by 5% early and late like
+its own cells. Its setup and hold arcs already hold the block's own derates,
+so a top must set no ``cell_check`` derate on them. The chip balances its
+spine to the latency that the views give at zero input slew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``core_clk`` least / greatest
+     - ``fabric_clk`` least / greatest
+   * - SS
+     - 250.1 / 293.6 ps
+     - 177.6 / 189.5 ps
+   * - TT
+     - 190.8 / 222.8 ps
+     - 140.3 / 149.1 ps
+   * - FF
+     - 156.7 / 183.2 ps
+     - 118.7 / 125.6 ps
+
+The budget in the pin order is the functional SDC's maximum delay outside the
+block, counted from the mean clock arrival at the block's registers. Clock
+inputs read ``clock`` and ``scan_en`` reads ``case_0``.
+
+No port arc passes through an SRAM. The view script stops if a timed path runs
+from an SRAM output to a port, and none runs from an input into an SRAM. Two
+figures rest on the SRAMs' typical-only views and are estimates: the greatest
+``core_clk`` latency, which ends at an SRAM clock pin, and the minimum period
+at TT and FF, which is set by an SRAM read into the calibration memory.
 
 Abutment
 --------
@@ -66,10 +107,14 @@ Clocks and resets
   of the row, so every chain link leaves reset in the same cycle with full
   credit. One net cannot do this across a row of about 2.8 mm. The chip
   retimes the reset on its clock spine: the same number of register stages
-  from its source to every instance, with the last stage within reach of
-  each instance's southwest corner and clocked from a spine tap balanced to
-  the block's insertion delay. The pair builds exactly this, with one stage
-  at the port and one at each corner.
+  from its source to every instance, with the last stage at each instance's
+  southwest corner and every stage clocked from a spine tap balanced to the
+  blocks' mean register arrival. One hop reaches about two block widths at
+  SS, so a row fed at its centre needs three stages (centre, two blocks out on
+  each side, corners). The pair builds three stages with the row's longest
+  hop. The reset then reaches every instance three ``core_clk`` edges after
+  its source, and the west word source, the timestamp source and the east
+  consumer must take their reset from a stage with the same count.
 * An instance must never be reset alone while its neighbours run, because
   words in flight across its edges would be lost with their credits.
 * ``fabric_rst_n`` is the AHB-Lite bus reset, deasserted synchronously to
@@ -100,13 +145,18 @@ arrival at the block's registers.
 The pair
 --------
 
-The pair level places two instances abutted at their LEF size, so that the
-pair is 694.656 um wide. A 17.28 um strip along the south holds the
-``core_clk`` spine, whose root buffer at the port drives a trunk to the
-midpoint and two equal arms to the instances' clock pins, and the buffers of
-the south ports. An 8.64 um strip along the north holds the ``fabric_clk``
-spine and the buffers of the bus ports. The pair is 201.15 um tall. Its grid
-runs on M8 and M9 over the blocks, with M8 strap pairs on a 21.6 um pitch, VDD
+The pair level places two instances abutted at their LEF size with strips
+around them, so that it is 711.936 um wide and 201.15 um tall. A 17.28 um
+strip along the south holds the ``core_clk`` spine, whose root buffer at the
+port drives a trunk to the midpoint and two equal arms to the instances' clock
+pins, the three reset retiming stages with their spine taps, and the buffers
+of the south ports. An 8.64 um strip along the north holds the ``fabric_clk``
+spine and the buffers of the bus ports. An 8.64 um strip at the west and at
+the east holds the chain and timestamp ports at the die edge, each with its
+buffer and a routed wire to the block pin. Each retiming register's tap is
+aimed at the blocks' mean register arrival at SS, and the one at the port 60
+ps earlier, because the port's input has no minimum delay. The grid runs on
+M8 and M9 over the whole pair, with M8 strap pairs on a 21.6 um pitch, VDD
 10.8 um above the blocks' south edge and VSS 10.8 um above that, and joins
 the blocks' M7 strap pins where they cross.
 

@@ -324,10 +324,10 @@ Size
 The first synthesis at ``LANES = 16`` gave 55,415 cells (55,401 standard
 cells and 14 macros) with 15,424 registers, in 8,966 um2 of standard cells by
 Liberty. Placement, the clock tree and repair bring it to about 69,000 placed
-cells, which is the block's size. Sixteen lanes is the top of the allowed
-range of 8 to 16, so no setting of the RTL comes nearer the 80,000 cells first
-estimated. The sign-off ceiling is 160,000 cells, twice that estimate, because
-synthesis settings alone move the count by about half.
+cells, which is the block's size. This is about 14% under the 80,000 cells
+first estimated, because 16 lanes is the top of the allowed range of 8 to 16
+and no logic is added only to reach a size. The sign-off ceiling of 160,000
+cells is a limit above any 16-lane build, not a target.
 
 Floorplan
 ---------
@@ -452,26 +452,70 @@ and the west and east strip widths of the abutment grid, so every block pin
 stays on the pair's tracks.
 
 **Reset retiming.** One reset net cannot reach a row of eight instances
-(about 2.8 mm) within a cycle. The pair's single ``core_rst_n`` net missed
-setup at SS by 94.4 ps into instance 0 and 71.1 ps into instance 1, because
-the branch to instance 1 spent 263 ps crossing one block. The reset is
-therefore retimed on the spine: one register at the port and one register at
-each instance's southwest corner, so every instance sees the port's value two
-``core_clk`` edges later, on the same edge. The registers have no reset of
-their own, so a reset held at the port for its minimum length flushes them.
-Each register is clocked from a spine tap of its own, delayed to the mean
-arrival at the blocks' registers, so the hop from the corner register into the
-block sees the same clock as the block's own reset register. A row of eight
-follows the same rule: the same number of stages from the port to every
-instance, with the last at each instance's corner.
+(about 2.8 mm) within a cycle. The pair's first single ``core_rst_n`` net
+missed setup at SS by 94.4 ps into instance 0 and 71.1 ps into instance 1.
+The branch to instance 1 spent 263 ps crossing one block, and the branch to
+instance 0 carried 218 ps of hold buffers that a repair with both corners
+loaded had added. The reset is therefore retimed on the spine, and each
+repair now loads one corner.
+
+A hop between two retiming registers has 740.7 ps at SS, less 22 ps of
+uncertainty, about 75 ps of clock-to-output, 15 ps of setup and the 5%
+derate, which leaves about 590 ps of buffered wire. At the 263 ps per block
+width measured on the pair, one hop reaches two block widths (695 um, about
+530 ps). A row of eight fed at its centre therefore needs three stages: one
+at the centre, one two blocks out on each side, and one at each instance's
+southwest corner, so that no hop is longer than two blocks. The pair builds
+the same three stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - place
+     - longest hop to it
+   * - 1
+     - beside the ``core_rst_n`` port at the west end of the south strip
+     - the port budget, 330 ps
+   * - 2
+     - the east end of the south strip
+     - 695 um from stage 1
+   * - 3
+     - each instance's southwest corner, under its ``core_rst_n`` pin
+     - 695 um from stage 2 to instance 0
+   * - block
+     - the block's own reset register beside its pin
+     - the block's ``core_rst_n`` budget, 330 ps
+
+Every instance therefore sees the port's value three ``core_clk`` edges
+after the port, on the same edge, and its core leaves reset one edge later
+as a block does. Everything that a block's rules count from its own
+``core_rst_n`` counts at the pair's port three edges later: the core
+registers clear at edge k+4 for a reset first sampled low at edge k, and
+``chain_in`` accepts its first word at the fifth edge after the port rises.
+The sources and consumers at the open ends of a row (the west word source,
+the timestamp source and the east consumer) must take their reset from a
+retiming stage with the same count.
+
+The retiming registers have no reset of their own, so a reset held at the
+port for its minimum length (32 cycles) flushes them, and any power-up state
+clears within three edges. Each is clocked from a spine tap of its own, a
+chain of buffers from the nearest block clock pin, aimed at the blocks' mean
+register arrival at SS, so the hop from a corner register into its block sees
+the same clock as the block's own reset register. The registers are not on a
+scan chain, because the pair adds no scan ports. Each is a pure delay of the
+reset, so a tester holds ``core_rst_n`` three cycles before a capture, and
+faults on them are seen at the blocks' reset registers, which are scan flops.
 
 **Edge ports.** Each chain and timestamp port of the pair stands at the die
 edge at the same offset and on the same layer as the block pin behind it, with
-a buffer in the west or east strip and a routed wire to the pin. The strips
-have no rows in the band of chain pins (the pins' offsets plus 1.08 um), so
-no rail or strap via lies across the wires, and the buffers sit in the rows
-just above and below the band. West and east ports keep the blocks' pin
-partner rule, so a further pair could abut this one.
+a buffer in the west or east strip at the pin's height and a routed wire to
+the pin. In the band of chain pins (the pins' offsets plus 1.08 um) the port
+wires run straight in on M4 and M6, so no via stack from the rails to the M7
+straps stands there. The band's rails are fed instead by two M3 strap pairs
+in each strip, which run the full height and join the rails above and below
+the band. West and east ports keep the blocks' pin partner rule, so a further
+pair could abut this one.
 
 **Timing views.** The pair reads each block through its Liberty views at one
 corner a session. Delay arcs are written from the block without derates, and

@@ -46,6 +46,23 @@ module rinjani_pke_pair (
   output logic [1:0]   irq
 );
 
+  // CORE RESET RETIMING
+  // One net cannot reach every instance of a row within a cycle, so the reset
+  // passes the same number of registers to each instance: one at the port,
+  // one at the east end of the spine, and one at each instance's southwest
+  // corner. The hop from the east end back to instance 0 is as long as the
+  // longest hop of a row of eight. The registers carry the reset and have none
+  // of their own, so a reset held for the minimum length flushes them.
+  logic       core_rst_port_n;
+  logic       core_rst_east_n;
+  logic [1:0] core_rst_corner_n;
+
+  always_ff @(posedge core_clk) begin
+    core_rst_port_n   <= core_rst_n;
+    core_rst_east_n   <= core_rst_port_n;
+    core_rst_corner_n <= {2{core_rst_east_n}};
+  end
+
   // ABUTMENT
   // Instance 0's east pins meet instance 1's west pins directly.
 
@@ -57,7 +74,7 @@ module rinjani_pke_pair (
 
   rinjani_pke u_pke0 (
     .core_clk         (core_clk),
-    .core_rst_n       (core_rst_n),
+    .core_rst_n       (core_rst_corner_n[0]),
     .fabric_clk       (fabric_clk),
     .fabric_rst_n     (fabric_rst_n),
     .scan_en          (scan_en),
@@ -95,7 +112,7 @@ module rinjani_pke_pair (
 
   rinjani_pke u_pke1 (
     .core_clk         (core_clk),
-    .core_rst_n       (core_rst_n),
+    .core_rst_n       (core_rst_corner_n[1]),
     .fabric_clk       (fabric_clk),
     .fabric_rst_n     (fabric_rst_n),
     .scan_en          (scan_en),

@@ -68,24 +68,95 @@ set spine_y [dbu $spine_row]
 set core_pins [build_spine core_clk $spine_y [expr {$spine_y + 2 * $row_height}]]
 set fabric_pins [build_spine fabric_clk [expr {$die_top - $spine_y - $row_height}] \
     [expr {$die_top - $spine_y - 3 * $row_height}]]
+
+# RESET RETIMING TAPS
+# The retiming registers must be clocked with the blocks' registers, not at
+# the spine, or the hop from a corner register into its block would miss hold
+# by the blocks' whole insertion delay. Each register hangs on a chain of
+# buffers from the spine net at the nearest block clock pin, spaced as the
+# spine's repeaters until the register is reached and then side by side, as
+# long as it takes to reach the blocks' mean register arrival at the slow
+# corner.
+set reset_registers {}
+foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isSequential]} {
+        lappend reset_registers $iterm
+        $iterm disconnect
+    }
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+with_output_to_variable report { report_clock_latency -include_internal_latency -clocks core_clk }
+if {![regexp {rise -> rise.*?\n\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency} $report -> early late]} {
+    error "no clock latency through the blocks for core_clk"
+}
+set target [expr {($early + $late) / 2}]
+puts [format "cts: blocks' register arrival %.1f to %.1f ps, taps aimed at %.1f ps" $early $late $target]
+
+# The register at the port takes the chip's reset with no minimum delay after
+# the chip's own register arrival, so its tap is aimed earlier by the port
+# lead, to keep hold. Its setup keeps over 300 ps.
+set port_register [lindex [lmap iterm $reset_registers {
+    expr {[[[$iterm getInst] findITerm D] getNet] eq [$block findNet port_core_rst_n] ? $iterm : [continue]}
+}] 0]
+if {$port_register eq ""} { error "no retiming register takes port_core_rst_n" }
+set tap_master [$db findMaster $tap_buffer]
+set spine_master [$db findMaster $spine_buffer]
+foreach register $reset_registers index [lsearch -all $reset_registers *] {
+    set cell [$register getInst]
+    lassign [$cell getLocation] x y
+    set nearest {}
+    foreach pin $core_pins {
+        set distance [expr {abs([lindex [$pin getAvgXY] 1] - $x)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance [$pin getNet]] }
+    }
+    set net [lindex $nearest 1]
+    set source_x [lindex [[lindex [$net getITerms] 0] getAvgXY] 1]
+    set span [expr {max(1, int(ceil(abs($x - $source_x) / double([dbu $spine_repeater_pitch]))))}]
+    set tap_y [expr {$y - $row_height}]
+    for {set step 1} {$step <= $tap_max_buffers} {incr step} {
+        set master [expr {$step < $span ? $spine_master : $tap_master}]
+        set buffer [odb::dbInst_create $block $master "core_clk_tap_${index}_buffer_$step"]
+        set output [odb::dbNet_create $block "core_clk_tap_${index}_$step"]
+        [$buffer findITerm A] connect $net
+        [$buffer getFirstOutput] connect $output
+        set along [expr {$source_x + ($x - $source_x) * min($step, $span) / $span}]
+        $buffer setLocation [expr {$along + max(0, $step - $span) * [$master getWidth]}] $tap_y
+        $buffer setPlacementStatus PLACED
+        set net $output
+        $register connect $net
+        estimate_parasitics -placement
+        set arrival [get_property [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] arrival_max_rise]
+        set aim [expr {$register eq $port_register ? $target - $port_tap_lead : $target}]
+        if {$step >= $span && $arrival >= $aim - $tap_tolerance} break
+        $register disconnect
+    }
+    if {$step > $tap_max_buffers} { error "tap for [$cell getName] reaches $arrival ps with $tap_max_buffers buffers" }
+    puts [format "cts: %s on a tap of %d buffers, clocked at %.1f ps" [$cell getName] $step $arrival]
+}
+
 global_connect
 detailed_placement
 
 # CONSTRAINTS AFTER THE SPINES
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-unset_case_analysis [get_ports scan_en]
+# The boundary clocks take their latency from the tree when the constraints
+# are read, so the wires are estimated first.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports scan_en]
 foreach pin [concat $core_pins $fabric_pins] {
     set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
     puts [format "cts: clock at %s %.1f ps" $name [get_property [get_pins $name] arrival_max_rise]]
 }
 report_stage cts_before_repair
 
-# TIMING REPAIR
+# SETUP REPAIR
+# This stage holds the slow corner alone. Hold is repaired in the next, with
+# the fast corner alone.
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

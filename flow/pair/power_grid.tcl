@@ -54,7 +54,27 @@ foreach inst $instances {
         -starts_with [expr {$first_type eq "GROUND" ? "GROUND" : "POWER"}]
 }
 
+# The west and east strips get one M7 strap pair each, with the blocks'
+# width and spacing, centred in the strip, and two M3 strap pairs that join
+# the rails. In the band of west and east pins the port wires run straight
+# in on M4 and M6, so the stacks from the rails to M7 are taken out there
+# (below), and the band's rails draw through the M3 straps from the rows
+# above and below it.
+set pair_width [expr {2 * $strap_width + $strap_spacing}]
+foreach strip_x [list 0 [expr {[dbu $die_width] - [dbu $side_strip_width]}]] {
+    add_pdn_stripe -grid top -layer M7 -width [um $strap_width] -spacing [um $strap_spacing] \
+        -pitch [um [expr {2 * $pair_width}]] -number_of_straps 1 \
+        -offset [um [expr {$strip_x + ([dbu $side_strip_width] - $pair_width) / 2}]] -starts_with POWER
+}
+
+foreach strip_x [list 0 [expr {[dbu $die_width] - [dbu $side_strip_width]}]] {
+    add_pdn_stripe -grid top -layer M3 -width $side_rail_strap_width -spacing $side_rail_strap_spacing \
+        -pitch [expr {$side_strip_width - 2 * $side_rail_strap_inset}] -number_of_straps 2 \
+        -offset [um [expr {$strip_x + [dbu $side_rail_strap_inset]}]] -starts_with POWER
+}
+
 add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M3}
 add_pdn_connect -grid top -layers {M2 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
@@ -95,6 +115,12 @@ foreach inst $instances {
                 }
             }
         }
+    }
+}
+
+foreach strip_x [list 0 [expr {[dbu $die_width] - [dbu $side_strip_width]}]] {
+    foreach layer {M4 M6} {
+        lappend lanes [list $layer $strip_x $band_low [expr {$strip_x + [dbu $side_strip_width]}] $band_high]
     }
 }
 

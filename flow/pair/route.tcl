@@ -1,17 +1,27 @@
 source $::env(FLOW_DIR)/pair/setup.tcl
 set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 read_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
 
 # LAYERS
 # Signals stay on M1 to M7, under the chip's grid on M8 and M9.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL ROUTE
+# The west and east port wires detour to buffers above and below the pin band,
+# which placement estimates short. Setup is repaired again on the routes, with
+# the slow corner alone loaded in this stage. The constraints are read again
+# first, because the boundary clocks take their latency from the routed spine.
 global_route -congestion_report_file $::env(FLOW_OUT)/congestion.rpt
 estimate_parasitics -global_routing
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports scan_en]
 report_stage global_route
+repair_timing -setup
+estimate_parasitics -global_routing
+report_stage global_route_repaired
 
 # DETAILED ROUTE
 detailed_route -output_drc $::env(FLOW_OUT)/route_drc.rpt

@@ -8,6 +8,8 @@
 set block_master rinjani_pke
 set spine_height 17.28
 set bus_strip_height 8.64
+set side_strip_width 8.64      ;# five steps of the 1.728 um abutment grid
+set pin_band_margin 1.08       ;# rows left out above and below the west and east pins
 set tap_distance 25
 
 # POWER GRID
@@ -20,6 +22,9 @@ set straps {
     {M9 1.6 9.2 21.6 2.7}
 }
 set pin_lane_clearance 0.2     ;# from a block's vertical pin to any strip via stack on its layer
+set side_rail_strap_width 0.090
+set side_rail_strap_spacing 0.5
+set side_rail_strap_inset 1.0  ;# from the strip's edges to its M3 strap pairs
 set cut_pitch_m6_m7 {0.078 0.078}
 set cut_pitch_m7_m8 {0.114 0.114}
 set cut_pitch_m8_m9 {0.114 0.114}
@@ -34,6 +39,10 @@ set spine_buffer BUFx8_ASAP7_75t_L
 set spine_repeater_pitch 90.0
 set spine_row 3.24             ;# height of the spine's buffers above the strip's outer edge
 set hold_margin 10
+set tap_buffer BUFx4_ASAP7_75t_L
+set tap_max_buffers 40
+set tap_tolerance 8            ;# ps under the blocks' mean register arrival
+set port_tap_lead 60           ;# ps earlier for the register at the core_rst_n port
 
 # REPEATERS
 set repeater_pitch 80.0        ;# longest unbuffered wire on the long reset and scan enable nets

@@ -8,12 +8,17 @@ foreach lef [concat $::env(FLOW_CELL_LEFS) $::env(PAIR_BLOCK_LEF)] {
 }
 
 # CORNERS
-define_corners slow fast
-foreach lib [concat $::env(FLOW_SLOW_LIBS) $::env(PAIR_BLOCK_SLOW_LIB)] {
-    read_liberty -corner slow $lib
-}
-foreach lib [concat $::env(FLOW_FAST_LIBS) $::env(PAIR_BLOCK_FAST_LIB)] {
-    read_liberty -corner fast $lib
+# A stage that repairs loads only the corner that it repairs, because with
+# both loaded the clock arrivals that the boundary clocks and the taps read
+# mix the corners.
+set corners [expr {[info exists ::env(PAIR_CORNERS)] ? $::env(PAIR_CORNERS) : {slow fast}}]
+define_corners {*}$corners
+foreach corner $corners {
+    set libs [expr {$corner eq "slow" ? [concat $::env(FLOW_SLOW_LIBS) $::env(PAIR_BLOCK_SLOW_LIB)] \
+        : [concat $::env(FLOW_FAST_LIBS) $::env(PAIR_BLOCK_FAST_LIB)]}]
+    foreach lib $libs {
+        read_liberty -corner $corner $lib
+    }
 }
 
 # DESIGN
@@ -44,8 +49,8 @@ proc report_stage {name} {
     set file $::env(FLOW_OUT)/$name.rpt
     report_worst_slack -max > $file
     report_worst_slack -min >> $file
-    report_checks -path_delay max -scenes slow -group_path_count 5 >> $file
-    report_checks -path_delay min -scenes fast -group_path_count 5 >> $file
+    report_checks -path_delay max -group_path_count 5 >> $file
+    report_checks -path_delay min -group_path_count 5 >> $file
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
     report_design_area >> $file
     puts [format "%s: setup WNS %.1f ps, hold WNS %.1f ps" $name \
