@@ -561,10 +561,20 @@ test-check-flow: $(ROUTE)/final.def
 	grep "constraint matches nothing: get_ports chain_out_parity" $(BUILD)/check_flow_bad.log
 .PHONY: test-check-flow
 
-# PICTURE
-# The layout picture of the README, drawn from the routed block.
-PICTURE_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+# PICTURES
+# The README's pictures show cells by unit and macros by name, without fill,
+# power grid or the block's wires. The pair's DEF can be given on the command line.
+PICTURES := build/pictures
+PICTURE_LEFS := $(TECH_LEF) $(CELL_LEFS)
 picture: $(ROUTE)/final.def
-	PICTURE_LEFS='$(PICTURE_LEFS)' PICTURE_DEF=$(ROUTE)/final.def PICTURE_PNG=$(abspath runs/layout.png) \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -gui scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
+	mkdir -p $(PICTURES)
+	python3 scripts/layout_picture.py --level block --def $< --lef $(PICTURE_LEFS) $(MACRO_LEFS) \
+	  --png runs/layout.png > $(PICTURES)/layout.log
 .PHONY: picture
+
+PAIR_PICTURE_DEF ?= $(PAIR_ROUTE)/final.def
+pair-picture: $(PAIR_PICTURE_DEF)
+	mkdir -p $(PICTURES)
+	python3 scripts/layout_picture.py --level pair --wires --min-cell-pixels 4 --def $< \
+	  --lef $(PICTURE_LEFS) $(BLOCK_LEF) --png runs/pair_layout.png > $(PICTURES)/pair_layout.log
+.PHONY: pair-picture
