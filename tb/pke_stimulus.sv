@@ -94,6 +94,13 @@ package pke_stimulus;
       spectrum.raw[pixel] = 12'(normalized / 4);
     endfunction
 
+    // A broad line that stays above half its height over the whole centroid window, so that every pixel of the
+    // window carries weight.
+    function void add_dome(pke_spectrum spectrum, int centre, int height, int curvature);
+      for (int d = -8; d <= 8; d++)
+        if (centre + d >= 0 && centre + d < PIXELS) spectrum.raw[centre + d] = 12'(height - curvature * d * d);
+    endfunction
+
     // A peak with distinct falling sides, amplitude as n on a unity point.
     function void add_peak(pke_spectrum spectrum, int pixel, int normalized);
       int value;

@@ -280,6 +280,8 @@
     pke_result result;
     int amplitude;
     int shaped;
+    int aimed;
+    int raw;
     points = '{0};
     unity = '{40, 44};
     shaped = 0;
@@ -397,8 +399,48 @@
       wait_drain("exact thresholds");
     end
     note("threshold", $sformatf("%0d of 384 such spectra accept four peaks and overflow", shaped));
+
+    note("threshold", "in every lane a peak whose fraction product is one above a multiple of 256, then the exact pair");
+    carry_calibration(48);
+    load_point(48);
+    set_config(FLOOR, 0);
+    aimed = 0;
+    for (int group = 0; group < 4; group++) begin
+      set_config(FRACTION, 4 * random.range(0, 63) + 3);
+      for (int lane = 0; lane < LANES; lane++) begin
+        raw = carry_raw(48, 2 * LANES + lane, 1000);
+        if (raw >= 0) aimed++;
+        send(exact_spectrum(48, lane, 1'b0, 1000, raw), "product one above a multiple of 256");
+      end
+      wait_drain("products one above a multiple of 256");
+    end
+    note("threshold", $sformatf("%0d of 64 such spectra have the product aimed", aimed));
+    if (aimed != 64) fail("bench error: some lane has no raw value with the aimed product");
     configure(16'h0400, 16'h0100, 8'h80, 0);
   endtask
+
+  // Gain 0.25 in beat 2 gives n = r - d, so every amplitude up to about 4000 is reachable there, and gains up to
+  // 0.5 later reach every threshold up to about 1000.
+  function automatic void carry_calibration(int point);
+    exact_calibration(point, 16'h0400, 16'h0800);
+    for (int k = 0; k < LANES; k++) desired.gain[point][2 * LANES + k] = 16'h1000;
+  endfunction
+
+  // A raw value whose product n x FRACTION is one above a multiple of 256, with a candidate from 1 to the highest
+  // given, or -1. With FRACTION ending in binary 11 such a product leaves a lone one among the low sum bits of the
+  // last compression level, where a lost bit moves the candidate down by one.
+  function automatic int carry_raw(int point, int pixel, int highest);
+    int amplitude;
+    int product;
+    int choices [$];
+    for (int raw = 0; raw < 4096; raw++) begin
+      amplitude = pke_reference::normalize(raw, model.dark[point][pixel], model.gain[point][pixel]);
+      product = amplitude * reg_fraction;
+      if (product % 256 == 1 && product / 256 >= 1 && product / 256 <= highest) choices.push_back(raw);
+    end
+    if (choices.size() == 0) return -1;
+    return choices[random.range(0, choices.size() - 1)];
+  endfunction
 
   // Beat 2 holds the peaks under test with gains up to 4.0. Gains below 0.5 in later beats reach every normalized
   // value near a threshold, with a product that exceeds a multiple of 4096 by little, where a lost carry in the
@@ -426,7 +468,7 @@
 
   // An accepted peak in the lane under test, then pairs at exactly the threshold it sets (rejected) and one above it
   // (accepted), three times, and a fifth qualifying peak. Near the floor, the peak's product lands within one of it.
-  function automatic pke_spectrum exact_spectrum(int point, int lane, bit near_floor, int highest);
+  function automatic pke_spectrum exact_spectrum(int point, int lane, bit near_floor, int highest, int first_raw = -1);
     pke_spectrum spectrum;
     pke_config_t config_value;
     int pixel;
@@ -442,7 +484,9 @@
     config_value = current_config();
     spectrum = new(point);
     pixel = 2 * LANES + lane;
-    if (near_floor) begin
+    if (first_raw >= 0) begin
+      raw = first_raw;
+    end else if (near_floor) begin
       amplitude = ((int'(config_value.threshold_floor) + random.range(-1, 1)) * 256 + int'(config_value.fraction) - 1) /
                   int'(config_value.fraction);
       raw = raw_for(point, pixel, amplitude, 1'b1);
@@ -579,6 +623,29 @@
     send(single(40, 140, 4000), "after cuts and strays");
     send_realistic(0, 4, "realistic after cuts");
     wait_drain("cuts");
+
+    // Cut spectra of four beats with a peak in every beat fill the centroid's peak queue twice as fast as it drains.
+    // The full spectrum goes sixth, where its first peak is read just before the queue wraps onto it, and fifth,
+    // where its last peak meets the queue already wrapped.
+    note("framing", "a full spectrum of four peaks inside a burst of 23 cut spectra with a peak in every beat");
+    for (int position = 5; position >= 4; position--)
+    for (int variant = 0; variant < 4; variant++) begin
+      for (int i = 0; i < 24; i++) begin
+        spectrum = flat(i % 2 == 0 ? 40 : 44, 30);
+        if (i == position) begin
+          for (int k = 0; k < 4; k++) spectrum.raw[LANES * (4 * variant + k) + 5 + k] = 500;
+          send(spectrum, $sformatf("full spectrum with peaks in beats %0d to %0d inside a burst", 4 * variant,
+                                   4 * variant + 3));
+        end else begin
+          for (int k = 0; k < 4; k++) spectrum.raw[LANES * k + 3 + (8 * variant + 1 + i) % 10] = 500;
+          spectrum.beats = 4;
+          send(spectrum, "burst of cut spectra");
+        end
+      end
+      send_realistic(0, 2, "after a burst");
+      send_realistic(0, 2, "after a burst");
+      wait_drain("burst of cut spectra");
+    end
     expect_status(0, 1'b1, "cut spectra");
     clear_status(0);
     expect_status(0, 1'b0, "FRAMING cleared after cuts");
@@ -601,6 +668,7 @@
     bit aborted;
     logic [11:0] addresses [$];
     logic [31:0] values [$];
+    bit reads_done;
     points = '{0, 1, 2, 3};
     unity = '{40, 43};
     release_resets();
@@ -735,6 +803,27 @@
     join
     wait_drain("staged access during traffic");
 
+    // A staged read changes its macro's read data while the lanes still use the word held beside it. Whichever cycle
+    // the read takes, the last of the word's four beats uses the held word after it, so the domes sit in those
+    // beats. The other point's dark level of 2000 makes a leak plain.
+    note("registers", "staged reads of another point's words in every macro at full rate, domes over whole windows");
+    random.unity_calibration(desired, 41, 2000);
+    for (int m = 0; m < CAL_MACROS; m++) memory_write(m, 4 * 41 + m % 4, desired.calibration_word(m, 4 * 41 + m % 4));
+    reads_done = 1'b0;
+    fork
+      while (!reads_done) begin
+        throttle();
+        send(dome_spectrum(40), "domes under staged reads");
+      end
+      begin
+        core_cycles(40);
+        for (int pass = 0; pass < 2; pass++)
+          for (int m = 0; m < CAL_MACROS; m++) memory_check(m, 4 * 41 + m % 4, "another point's word at full rate");
+        reads_done = 1'b1;
+      end
+    join
+    wait_drain("staged reads at full rate");
+
     note("registers", "new calibration and coefficients for points in use, written between their spectra");
     fork
       for (int i = 0; i < 24; i++) begin
@@ -808,6 +897,15 @@
     if (irq !== 1'b0) fail("irq is still high after every bit was cleared");
     check_west_credit("registers");
   endtask
+
+  // Four domes at pixel 7 of beats 3, 7, 11 and 15, so that each window spans lanes 0 to 14 of the last beat of a
+  // calibration word.
+  function automatic pke_spectrum dome_spectrum(int point);
+    pke_spectrum spectrum;
+    spectrum = flat(point, 30);
+    for (int k = 0; k < 4; k++) random.add_dome(spectrum, LANES * (4 * k + 3) + 7, 3000, 20);
+    return spectrum;
+  endfunction
 
   // A read whose address phase overlaps the data phase of a write to the same register.
   task automatic pipelined_write_read(logic [11:0] address, logic [31:0] value);
