@@ -191,7 +191,7 @@ Framing errors:
   expected) cuts the open spectrum. The cut spectrum still yields its word,
   with bit 125 set, no valid distance, all distances 0, and bits 126 and 127
   clear. ``STATUS.FRAMING`` is set. The new beat starts a new spectrum as
-  usual.
+  usual, although it may be held first, as described below.
 
 ``spec_ready`` is low while ``core_rst_n`` is low, and after a core reset
 until the core has received the configuration registers (``STATUS.READY``).
@@ -199,6 +199,17 @@ It is also low while eight point words are reserved: a word is reserved when
 beat 0 of a spectrum is transferred, and released when the word leaves on
 ``chain_out``. So a stalled chain stops the input after at most eight
 spectra.
+
+Every spectrum, cut or not, occupies the input for at least 16 cycles. A
+spectrum starts at the edge that transfers its beat 0, unless that beat cuts
+a spectrum that started fewer than 16 edges before. Such a beat 0 is taken
+and held, and its spectrum starts 16 edges after the start of the spectrum
+that it cuts. For a spectrum that starts at edge ``s`` and is cut at edge
+``c`` with ``c < s + 16``, ``spec_ready`` is therefore low at edges ``c + 1``
+to ``s + 16``, and the next beat can be transferred at edge ``s + 17`` at the
+earliest. A held beat 0 still takes its configuration, point number and line
+timestamp at the edge that transferred it. Full spectra, and spectra cut 16
+or more edges after their start, never see this stall.
 
 Number formats
 --------------

@@ -41,7 +41,7 @@ cycles, or 21.6 Gpixel/s.
    * - spectrum input
      - ``pke_spec_in``
      - registers the bus, counts beats, checks framing, reserves words,
-       takes the configuration for each spectrum
+       takes the configuration for each spectrum, spaces the spectra
    * - calibration memory
      - ``pke_cal_mem``
      - eight 256x256 macros, each read once every four beats and shifted out
@@ -86,13 +86,26 @@ Front end pipeline
 A beat moves through a fixed pipeline with a valid bit and never stalls
 inside the block. Back-pressure acts only at ``spec_ready``.
 
+Beat 0 of a spectrum enters the pipeline at least 16 cycles after the
+previous beat 0, so every spectrum, cut or not, occupies 16 cycles of it. A
+full spectrum meets this by itself. A beat 0 that cuts a spectrum sooner is
+taken into the beat registers with the valid low, and ``spec_ready`` drops
+until the 16 cycles have passed, when the beat enters. The beat registers
+can hold it because the lanes and the tracker use them only with a valid
+beat, and no other beat is transferred while ``spec_ready`` is low. The word
+reservation, the configuration snapshot and the chain's descriptor are still
+taken when the beat is transferred. The spectrum store and the centroid
+depend on this spacing. The stall seen at the port is given in
+*Rinjani-PKE interface*, section Spectrum input.
+
 .. list-table::
    :header-rows: 1
 
    * - stage
      - work
    * - input
-     - bus registered at the south edge, beat index, framing, spectrum slot
+     - bus registered at the south edge, beat index, framing, spectrum slot,
+       spacing of beat 0
    * - calibration read
      - at beat ``b mod 4 = 0`` each calibration macro reads word
        ``{point, b[3:2]}``
@@ -152,7 +165,8 @@ beat to the next of the same spectrum, and starts as "not lower" at pixel 0.
 
 When beat 0 of a new spectrum arrives while a spectrum is open, the open
 spectrum is cut: its waiting beat is evaluated as if it were its last, and
-its end record is marked cut.
+its end record is marked cut. The peaks already accepted in a cut spectrum
+still go to the centroid, and the word assembler drops their distances.
 
 Spectrum store
 ~~~~~~~~~~~~~~
@@ -161,9 +175,15 @@ Macro ``j`` holds pixels ``4j`` to ``4j+3`` of every beat, 64 bits, at
 address ``{slot[1:0], beat[3:0]}``. The slot is the spectrum's sequence
 number modulo 4. A normalized beat is written before the beat before it can
 be evaluated, so every beat of a peak's window is in the store when the peak
-is accepted. A slot is rewritten only by the fourth spectrum after its own,
-at least 64 cycles later, which is longer than the time from a spectrum's
-first beat to the centroid's last read of it.
+is accepted. A slot is rewritten only by the fourth spectrum after its own.
+Because beat 0 enters at least 16 cycles after the previous one, cut
+spectra included, that is at least 64 cycles after the slot's own beat 0
+and 48 cycles after the next spectrum's. The slot's last beat is evaluated
+by the time the next spectrum's beat 0 reaches the hold stage, so its last
+peak record leaves the tracker at most 10 cycles after that beat 0 entered.
+The centroid reads it within 12 more cycles (five queued peaks of two
+cycles each, and the read), about 30 cycles before the fourth spectrum
+writes its first beat.
 
 Centroid
 ~~~~~~~~
@@ -175,8 +195,14 @@ zero weight. Otherwise it would read the previous spectrum's last beat or
 the slot that the next spectrum is writing. The two beats give 32 pixels, a
 shifter takes the 15-pixel window, the weights and the two sums follow in a
 compression tree, and a restoring divider with one quotient bit per stage
-gives the ten bits of ``floor(64 * S1 / S0)``. At one peak every two cycles
-the centroid keeps up with four peaks in every spectrum.
+gives the ten bits of ``floor(64 * S1 / S0)``.
+
+The queue has eight entries, and the centroid takes one peak every two
+cycles. With every spectrum 16 cycles long, at most eight peaks arrive in a
+row, the last four of one spectrum and the first four of the next, and the
+next peak comes at least 12 cycles later. The queue therefore holds at most
+five peaks. Without the spacing, cut spectra of four beats with a peak in
+every beat brought a peak every cycle, and the queue wrapped.
 
 Mapper
 ~~~~~~
@@ -258,7 +284,8 @@ All core signals are registered at the sending unit's output unless stated.
        valid with done and held after it)
    * - ``pke_spec_in`` to ``pke_chain``
      - ``desc_valid``, ``desc_point[5:0]``, ``desc_base[8:0]``: one record
-       for each spectrum, in the cycle after its beat 0 is transferred
+       for each spectrum, in the cycle after its beat 0 is transferred, even
+       where the beat is held before it enters the pipeline
    * - ``pke_chain`` to ``pke_spec_in``
      - ``word_release``: a local word left on ``chain_out``
    * - ``pke_tracker`` to ``pke_centroid``

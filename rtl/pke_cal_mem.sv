@@ -38,8 +38,9 @@ module pke_cal_mem #(
   assign lane_address = {beat_point, beat_index[3:2]};
 
   // STAGED ACCESS
-  // The access waits for a cycle without a lane read, which comes within one
-  // cycle, since lane reads are at least four cycles apart.
+  // The access waits for a cycle without a lane read. Lane reads are four
+  // cycles apart, except that a beat 0 may follow a late beat 4, 8 or 12 of
+  // the spectrum it cuts, so the wait is at most two cycles.
   logic       staged_pending;
   logic       staged_write;
   logic [2:0] staged_bank;

@@ -57,6 +57,36 @@ module pke_spec_in #(
   assign follow   = transfer & ~spec_first & spectrum_open;
   assign stray    = transfer & ~spec_first & ~spectrum_open;
 
+  // START SPACING
+  // A beat 0 that cuts a spectrum within 16 cycles of its beat 0 waits in the
+  // beat registers with the valid low, and spec_ready stays low meanwhile.
+  // Otherwise short cut spectra outrun the centroid queue and the store slots.
+  logic [3:0] start_wait;               // cycles until beat 0 may enter
+  logic       start_held;
+  logic       early;
+  logic       release_held;
+  logic       enter;
+  logic       held_next;
+
+  assign early        = start_wait != 4'd0;
+  assign release_held = start_held & ~early;
+  assign enter        = (start & ~early) | release_held;
+  assign held_next    = early & (start | start_held);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_wait <= '0;
+      start_held <= 1'b0;
+    end else begin
+      if (enter) begin
+        start_wait <= 4'd15;
+      end else if (early) begin
+        start_wait <= start_wait - 4'd1;
+      end
+      start_held <= held_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spectrum_open <= 1'b0;
@@ -96,7 +126,7 @@ module pke_spec_in #(
       spec_ready <= 1'b0;
     end else begin
       reserved   <= reserved_next;
-      spec_ready <= cfg_ready & ~reserved_next[3];
+      spec_ready <= cfg_ready & ~reserved_next[3] & ~held_next;
     end
   end
 
@@ -108,8 +138,8 @@ module pke_spec_in #(
       beat_index <= '0;
       beat_data  <= '0;
     end else begin
-      beat_valid <= start | follow;
-      beat_first <= start;
+      beat_valid <= enter | follow;
+      beat_first <= enter;
       if (start) begin
         beat_index <= '0;
       end else if (follow) begin
@@ -141,8 +171,17 @@ module pke_spec_in #(
     end
   end
 
-  // The chain's descriptor is beat 0 itself.
-  assign desc_valid = beat_first;
+  // DESCRIPTOR
+  // It leaves with the transfer of beat 0, held or not, so that the point
+  // number and line timestamp bind at the port.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_valid <= 1'b0;
+    end else begin
+      desc_valid <= start;
+    end
+  end
+
   assign desc_point = beat_point;
 
 endmodule
