@@ -353,7 +353,8 @@ signoff-level-%: signoff-build-%
 signoff:
 	$(MAKE) -k $(addprefix signoff-level-,$(SIGNOFF_LEVELS)) check-floorplan test-check-floorplan checks \
 	  check-flow test-check-flow check-pin-partners test-check-pin-partners \
-	  check-flat-timing test-check-flat-timing check-pair-route test-check-pair-route
+	  check-flat-timing test-check-flat-timing check-pair-route test-check-pair-route \
+	  check-pair-pin-partners test-check-pair-pin-partners check-pair-grid-drop test-check-pair-grid-drop
 .PHONY: signoff
 
 # ALL CHECKS
@@ -536,7 +537,8 @@ ci: macro-power-views
 	$(CI_SIGNOFF) signoff/$(DESIGN).toml --only slack,electrical,sdc,constrained,exceptions --out build/signoff/ci_timing
 	$(MAKE) equiv
 	$(MAKE) views check-pin-partners test-check-pin-partners
-	$(MAKE) pair-early pair-route check-pair-route test-check-pair-route
+	$(MAKE) pair-early pair-route check-pair-route test-check-pair-route check-pair-pin-partners test-check-pair-pin-partners \
+	  check-pair-grid-drop test-check-pair-grid-drop
 .PHONY: ci
 
 # The pair's router must end clean unless signoff/pending lists its routing.
@@ -547,6 +549,36 @@ check-pair-route: $(PAIR_ROUTE)/final.def
 	  echo "pair router violations: $$count"; \
 	  test "$$count" = 0 || grep -q "^$(PAIR):routing" signoff/pending
 .PHONY: check-pair-route
+
+# The pair's west and east ports keep the blocks' pin partner rule.
+check-pair-pin-partners: $(PAIR_ROUTE)/final.def
+	python3 scripts/check_pin_partners.py --lef $(BLOCK_LEF) --def $(PAIR_ROUTE)/final.def
+test-check-pair-pin-partners:
+	! python3 scripts/check_pin_partners.py --lef $(BLOCK_LEF) --def tests/cases/check_pin_partners/shifted_pair.def
+.PHONY: check-pair-pin-partners test-check-pair-pin-partners
+
+# PAIR GRID DROP
+# The pair's own grid, with each block's current spread over its M7 supply
+# pins, must stay within the pair's share of the IR drop. The block's power is
+# the figure of its sign-off run.
+PAIR_BLOCK_MW := 96.3
+PAIR_IR_PERCENT := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/$(PAIR).limits.toml)
+PAIR_GRID_DROP := $(PAIR_BUILD)/grid_drop
+check-pair-grid-drop: $(PAIR_ROUTE)/final.def
+	python3 scripts/pair_grid_drop.py --def $< --lef $(BLOCK_LEF) \
+	  --block-mw $(PAIR_BLOCK_MW) --max-percent $(PAIR_IR_PERCENT)
+
+# The check must fail on the drop, not on reading, once the M8 straps over one
+# block are cut out.
+test-check-pair-grid-drop: $(PAIR_ROUTE)/final.def
+	mkdir -p $(PAIR_GRID_DROP)
+	python3 tests/cases/pair_grid_drop/remove_block_straps.py --def $< --lef $(BLOCK_LEF) \
+	  --out $(PAIR_GRID_DROP)/missing_straps.def
+	! python3 scripts/pair_grid_drop.py --def $(PAIR_GRID_DROP)/missing_straps.def --lef $(BLOCK_LEF) \
+	  --block-mw $(PAIR_BLOCK_MW) --max-percent $(PAIR_IR_PERCENT) > $(PAIR_GRID_DROP)/missing_straps.log
+	grep -q "^worst .* against" $(PAIR_GRID_DROP)/missing_straps.log
+	tail -1 $(PAIR_GRID_DROP)/missing_straps.log | grep -qx "PAIR GRID DROP FAIL"
+.PHONY: check-pair-grid-drop test-check-pair-grid-drop
 
 # The check must fail on a router log that ends with violations.
 test-check-pair-route:

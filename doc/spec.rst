@@ -544,6 +544,50 @@ in each strip, which run the full height and join the rails above and below
 the band. West and east ports keep the blocks' pin partner rule, so a further
 pair could abut this one.
 
+**Grid.** The chip feeds the pair along its M9 straps, over their full
+length, from the bump layer above them. The pair's grid carries that current
+down to the blocks' M7 supply pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps
+     - current, resistance
+     - drop at the worst pin
+   * - M9
+     - 1.6 um pairs on a 21.6 um pitch, 33 a net
+     - 8.3 mA a strap; 0.03 ohm a crossing onto M8
+     - 0.05 mV
+   * - M8
+     - 1.6 um pairs on a 21.6 um pitch, VDD 10.8 um above the blocks' south
+       edge and VSS 10.8 um above that, plus one VSS strap low in the south
+       strip
+     - at most 1.0 mA a segment; 5.4 ohm a 21.6 um segment
+     - 1.0 mV
+   * - M8 to M7
+     - 70 cuts at each crossing of a block pin
+     - 0.54 mA a crossing; 0.12 ohm
+     - 0.1 mV
+   * - M7 (block pins)
+     - 32 a net in each block, 0.544 um wide, full height
+     - 4.3 mA a pin (25 uA/um); 0.74 ohm/um
+     - 3.3 mV on the 19 um stub below the first VSS strap
+
+Each block draws 96.3 mW, or 137.6 mA a net. Spread evenly over its pins,
+the worst drop is 4.5 mV (0.64%) on VSS and 1.9 mV (0.27%) on VDD, within
+the pair's share of 1.0%. The M8 straps cross the blocks exactly where the
+block's own drop analysis feeds it. The side strips' rails in the band of
+west and east pins are fed through their M3 straps, 0.378 um wide, and the
+south strip's through its M7 straps and the extra VSS strap.
+
+The sign-off command's IR check draws each block's whole current at the
+block's centre row instead, so its figure follows the distance from that row
+to the nearest M8 strap of each net (9.6 um for VDD). The project's own check
+(``make check-pair-grid-drop``) solves the same network both ways: drawn at
+the centre row it gives the sign-off's figure within 0.3 mV, and spread over
+the pins it gives the figures above.
+
 **Timing views.** The pair reads each block through its Liberty views at one
 corner a session. Delay arcs are written from the block without derates, and
 the pair derates them by 5% early and late like any cell. Check arcs are

@@ -4,13 +4,26 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # STRIP AND TOP GRID
 # Rails on M1 and M2 in the strips, straps on M8 and M9 over the whole pair.
+# The pin lanes (below) leave the south strip's rails up to 54 um between via
+# stacks, so the M2 rails are five times the M1 rails' width, which took the
+# strip's worst drop from 1.51% to 0.61%.
+# Each strap pair starts with VDD, so the M8 straps cross the blocks where
+# the blocks' own drop analysis feeds them: VDD 10.8 um above the blocks'
+# south edge, VSS 10.8 um above that. Left to itself the grid put VSS first
+# and swapped the two.
 define_pdn_grid -name top -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width $rail_width_m2 -followpins
 foreach strap $straps {
     lassign $strap layer width spacing pitch offset
-    add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+    add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset \
+        -starts_with POWER
 }
+
+# The regular M8 pattern leaves the south strip a VDD strap inside it and its
+# VSS strap on the blocks' edge, so one more VSS strap runs low in the strip.
+add_pdn_stripe -grid top -layer M8 -width [lindex $straps 0 1] -pitch [lindex $straps 0 3] \
+    -offset $south_ground_strap -number_of_straps 1 -nets VSS
 
 # STRIP STRAPS ON M7
 # The strips' M7 straps lie straight under and over each block's own M7
@@ -55,8 +68,8 @@ foreach inst $instances {
 }
 
 # The west and east strips get one M7 strap pair each, with the blocks'
-# width and spacing, centred in the strip, and two M3 strap pairs that join
-# the rails. In the band of west and east pins the port wires run straight
+# width and spacing, centred in the strip, and two groups of two M3 strap
+# pairs, one each side of the M7 pair, that join the rails. In the band of west and east pins the port wires run straight
 # in on M4 and M6, so the stacks from the rails to M7 are taken out there
 # (below), and the band's rails draw through the M3 straps from the rows
 # above and below it.
@@ -67,10 +80,12 @@ foreach strip_x [list 0 [expr {[dbu $die_width] - [dbu $side_strip_width]}]] {
         -offset [um [expr {$strip_x + ([dbu $side_strip_width] - $pair_width) / 2}]] -starts_with POWER
 }
 
-foreach strip_x [list 0 [expr {[dbu $die_width] - [dbu $side_strip_width]}]] {
-    add_pdn_stripe -grid top -layer M3 -width $side_rail_strap_width -spacing $side_rail_strap_spacing \
-        -pitch [expr {$side_strip_width - 2 * $side_rail_strap_inset}] -number_of_straps 2 \
-        -offset [um [expr {$strip_x + [dbu $side_rail_strap_inset]}]] -starts_with POWER
+set group_width [expr {$side_rail_strap_pitch + 2 * $side_rail_strap_width + $side_rail_strap_spacing}]
+foreach strip_x [list 0 [expr {$die_width - $side_strip_width}]] {
+    foreach group_x [list $side_rail_strap_inset [expr {$side_strip_width - $side_rail_strap_inset - $group_width}]] {
+        add_pdn_stripe -grid top -layer M3 -width $side_rail_strap_width -spacing $side_rail_strap_spacing \
+            -pitch $side_rail_strap_pitch -number_of_straps 2 -offset [expr {$strip_x + $group_x}] -starts_with POWER
+    }
 }
 
 add_pdn_connect -grid top -layers {M1 M2}

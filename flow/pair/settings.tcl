@@ -18,13 +18,16 @@ set tap_distance 25
 # each VDD strap, where the blocks expect the chip's M8. The strips' M7 straps
 # are taken from the blocks' own M7 supply pins.
 set straps {
-    {M8 1.6 9.2 21.6 5.68}
+    {M8 1.6 9.2 21.6 6.48}
     {M9 1.6 9.2 21.6 2.7}
 }
+set rail_width_m2 0.090
+set south_ground_strap 2.16     ;# centre of the extra VSS strap on M8 in the south strip
 set pin_lane_clearance 0.2     ;# from a block's vertical pin to any strip via stack on its layer
-set side_rail_strap_width 0.090
-set side_rail_strap_spacing 0.5
-set side_rail_strap_inset 1.0  ;# from the strip's edges to its M3 strap pairs
+set side_rail_strap_width 0.378
+set side_rail_strap_spacing 0.4
+set side_rail_strap_pitch 1.9
+set side_rail_strap_inset 0.3  ;# from the strip's edges to its two groups of M3 strap pairs
 set cut_pitch_m6_m7 {0.078 0.078}
 set cut_pitch_m7_m8 {0.114 0.114}
 set cut_pitch_m8_m9 {0.114 0.114}
