@@ -18,6 +18,35 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# CROSSING INPUT BUFFERS
+# Each input from a neighbour instance gets a buffer within reach of its pin,
+# so that the Liberty view's lumped pin capacitance is what the neighbour
+# drives. Repair leaves the first cell up to 110 um inside, and a top timed
+# with the views then read the crossing up to 10 ps off.
+set die [[ord::get_db_block] getDieArea]
+set crossing_inputs [concat [get_ports -filter "direction == input" {chain_in_* ts_in*}] [get_ports chain_out_credit]]
+set inserted 0
+foreach port $crossing_inputs {
+    set name [get_full_name $port]
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set reach [ord::microns_to_dbu $pin_buffer_reach]
+    set near 0
+    foreach iterm [[$bterm getNet] getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $pin_x) + abs($y - $pin_y) <= $reach} { set near 1 }
+    }
+    if {$near} continue
+    set inside [expr {$pin_x - [$die xMin] < [$die xMax] - $pin_x ? 1 : -1}]
+    set x [ord::dbu_to_microns [expr {$pin_x + $inside * $reach / 2}]]
+    insert_buffer -buffer_cell $pin_buffer -net [get_nets $name] -location [list $x [ord::dbu_to_microns $pin_y]] \
+        -buffer_name crossing_buffer_$inserted -net_name crossing_net_$inserted
+    incr inserted
+}
+puts "route: $inserted crossing inputs buffered at their pins"
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_OUT)/congestion_repaired.rpt
 estimate_parasitics -global_routing

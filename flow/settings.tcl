@@ -47,6 +47,8 @@ set sram_tap_radius 40.0       ;# how far an SRAM clock buffer may reach for its
 set hold_margin 10
 
 # ROUTING
+set pin_buffer BUFx2_ASAP7_75t_L
+set pin_buffer_reach 4.0      ;# um from a crossing input pin to its first cell
 set signal_layers M2-M7
 set clock_layers M4-M7
 set fill_cells {DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}

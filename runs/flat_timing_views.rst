@@ -199,3 +199,26 @@ Open and unchecked
 * The views in ``build/flow/rinjani_pke/views`` were not rebuilt here, so the
   ``rebuilt`` check compares the committed pin order with the older format
   there and fails until ``make views`` runs again.
+
+Inputs buffered at the pins
+---------------------------
+
+The route stage now gives each crossing input whose first cell lies more than
+4 um from its pin a ``BUFx2`` beside the pin, after repair on the global
+routes and before detailed routing. On the block routed that way (RTL of
+0347851, 100 of the 163 inputs buffered, 0 router violations) the views agree
+with flat timing within 0.8 ps at every corner::
+
+    corner check worst pin                         flat     model    diff   over
+    ss     setup u_pke1/chain_in_data[41]         347.2     346.4    -0.8      0
+    ss     hold  u_pke1/ts_in[23]                 257.1     257.0    -0.1      0
+    tt     setup u_pke1/chain_in_data[118]        449.5     448.8    -0.7      0
+    tt     hold  u_pke1/chain_in_data[5]          154.2     154.0    -0.2      0
+    ff     setup u_pke1/chain_in_data[41]         509.3     508.8    -0.5      0
+    ff     hold  u_pke1/chain_in_data[19]         128.3     128.1    -0.2      0
+    FLAT TIMING PASS
+
+An earlier attempt marked the port buffers from ``buffer_ports`` as
+untouchable at placement. Repair still put a rebuffer up to 116 um from the
+pin between the port and that buffer, and the check then missed by 10.4 ps at
+SS, so the mark was dropped for the insertion before detailed routing.
