@@ -36,7 +36,7 @@
       "tb/pke_stimulus.sv",
       "tb/rinjani_pke_pair_tb.sv"
     ],
-    "inc": [],
+    "inc": ["tb"],
     "data": [],
     "seconds": 10,
     "plusargs": [
@@ -46,9 +46,12 @@
       "+test=stalls +seed=1",
       "+test=stalls +seed=3",
       "+test=core_reset +seed=1",
-      "+test=core_reset +seed=4",
       "+test=mixed +seed=2",
-      "+test=mixed +seed=5"
+      "+test=memories",
+      "+test=peaks",
+      "+test=resets +seed=1",
+      "+test=retiming +seed=1",
+      "+test=retiming +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -10,17 +10,31 @@ module rinjani_pke_pair_tb;
   localparam int CHAIN_CREDITS = 8;
   localparam int RESERVED_WORDS = 8;
   localparam int STROBE_LEAD = 32;
+  localparam int RESET_STAGES = 3;           // retiming registers from the pair's reset port to each block
   localparam int HOP = 4;                    // edges from one west edge's sample to the next one's
   localparam int PAIR_LATENCY = 2 * HOP - 1; // cycles for a west word through the empty pair
+  localparam int STATUS_DELAY = 16;          // fabric cycles from a core event to STATUS
+  localparam int CONFIG_DELAY = 20;          // fabric cycles from a register write to the core
   localparam int FABRIC_PERIOD_PS = 2500;
 
+  // With east credit held, the pair takes the eight words that its east credit allows, and each block holds
+  // eight more in its input buffer and one in its merge register.
+  localparam int HELD_WORDS = CHAIN_CREDITS + 2 * (CHAIN_CREDITS + 1);
+
+  localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] START_THRESHOLD = 12'h004;
   localparam logic [11:0] FLOOR = 12'h008;
   localparam logic [11:0] FRACTION = 12'h00C;
   localparam logic [11:0] POINT_BASE = 12'h010;
   localparam logic [11:0] STATUS = 12'h014;
+  localparam logic [11:0] IRQ_ENABLE = 12'h018;
   localparam logic [11:0] MEM_COMMAND = 12'h020;
   localparam logic [11:0] MEM_DATA = 12'h040;
+  localparam logic [31:0] BLOCK_ID = 32'h504B_0001;
+
+  localparam int OKAY = 0;
+  localparam int ERROR = 1;
+  localparam int ABORTED = 2;
 
   localparam logic [1:0] IDLE = 2'b00;
   localparam logic [1:0] NONSEQ = 2'b10;
@@ -79,6 +93,9 @@ module rinjani_pke_pair_tb;
   logic [11:0] bus_address [INSTANCES] = '{default: '0};
   logic [1:0] bus_trans [INSTANCES] = '{default: IDLE};
   logic bus_write [INSTANCES] = '{default: 1'b0};
+  logic [2:0] bus_size [INSTANCES] = '{default: 3'd2};
+  logic [2:0] bus_burst [INSTANCES] = '{default: 3'd0};
+  logic [3:0] bus_protection [INSTANCES] = '{default: 4'h3};
   logic [31:0] bus_wdata [INSTANCES] = '{default: '0};
 
   assign ahb_hsel = {bus_select[1], bus_select[0]};
@@ -86,9 +103,9 @@ module rinjani_pke_pair_tb;
   assign ahb_htrans = {bus_trans[1], bus_trans[0]};
   assign ahb_hwrite = {bus_write[1], bus_write[0]};
   assign ahb_hwdata = {bus_wdata[1], bus_wdata[0]};
-  assign ahb_hsize = {3'd2, 3'd2};
-  assign ahb_hburst = '0;
-  assign ahb_hprot = 8'h33;
+  assign ahb_hsize = {bus_size[1], bus_size[0]};
+  assign ahb_hburst = {bus_burst[1], bus_burst[0]};
+  assign ahb_hprot = {bus_protection[1], bus_protection[0]};
 
   // Each slave is alone on its bus, so its own HREADYOUT is the bus HREADY.
   assign ahb_hready = ahb_hreadyout;
@@ -137,8 +154,10 @@ module rinjani_pke_pair_tb;
   int west_words_checked = 0;
   int strobes_checked = 0;
   int core_resets = 0;
+  int fabric_resets = 0;
   int dropped_words = 0;                   // words in flight at the core resets
   int quiet_latency [4] = '{0, 0, 0, 0};   // west words through an empty pair: 7 cycles, fewer, more, much more
+  int words_read_back = 0;
 
   function automatic string decode(bit [127:0] word);
     return $sformatf("sat %0d ovf %0d cut %0d tag %h point %0d valid %b d3 %0d d2 %0d d1 %0d d0 %0d",
@@ -160,14 +179,30 @@ module rinjani_pke_pair_tb;
   endfunction
 
   // ONE INSTANCE
-  // The bench keeps, for each instance, its spectrum source, the reference model of its memories and settings,
-  // and the words it owes to the east edge.
+  // The bench keeps, for each instance, its spectrum source, the reference model of its memories, what software
+  // has written to its registers, and the words it owes to the east edge.
   class instance_feed;
     int index;
     pke_reference model;
     pke_reference desired;
-    pke_config_t settings;
+    pke_config_t settings;          // what the tests want programmed
+    int loaded [$];                 // points whose memory words have all been written
+
+    // registers as software wrote them
+    pke_config_t registers;
+    int irq_enable;
+    realtime irq_enable_time;
+    logic [31:0] mem_command;
     logic [31:0] staged [8];
+    bit access_toggle;              // staged commands started since the last reset, modulo 2
+
+    // every configuration that the core may hold, and since when the set has grown
+    pke_config_t options [$];
+    realtime config_time;
+
+    // STATUS bits 2:0 that the core has raised since the last clear
+    bit [2:0] events;
+    bit status_unsure;
 
     // spectrum source
     pke_spectrum queue [$];
@@ -182,12 +217,15 @@ module rinjani_pke_pair_tb;
     bit open;
     int open_beats;
     pke_spectrum open_spectrum;
+    pke_config_t open_options [$];
     longint open_cycle;
     int open_tag;
     int line_tag;
     int reserved;
     pke_expectation expected [$];
     int words_checked;
+    int cut_words;
+    int stray_beats;
     int lines_bound [int];    // line tag bound at each line's first spectrum
 
     // workload measurement
@@ -202,7 +240,16 @@ module rinjani_pke_pair_tb;
       model = new();
       desired = new();
       settings = RESET_CONFIG;
+      registers = RESET_CONFIG;
+      irq_enable = 0;
+      irq_enable_time = 0.0;
+      mem_command = '0;
       foreach (staged[i]) staged[i] = '0;
+      access_toggle = 1'b0;
+      options.push_back(RESET_CONFIG);
+      config_time = 0.0;
+      events = '0;
+      status_unsure = 1'b0;
       current = null;
       beat = 0;
       stall = 0;
@@ -210,6 +257,8 @@ module rinjani_pke_pair_tb;
       line_tag = 0;
       reserved = 0;
       words_checked = 0;
+      cut_words = 0;
+      stray_beats = 0;
       first_beat = -1;
       last_beat = -1;
       measured = 0;
@@ -218,22 +267,57 @@ module rinjani_pke_pair_tb;
     function bit idle();
       return current == null && queue.size() == 0 && !open && expected.size() == 0;
     endfunction
+
+    function bit holds(pke_config_t value);
+      foreach (options[k]) if (options[k] == value) return 1;
+      return 0;
+    endfunction
+
+    // A register write reaches the core on its own, so the core may hold any mix of old and new fields.
+    function void widen(logic [11:0] address, logic [31:0] value);
+      pke_config_t option;
+      int count;
+      count = options.size();
+      for (int k = 0; k < count; k++) begin
+        option = options[k];
+        case (address)
+          START_THRESHOLD: option.start_threshold = value[15:0];
+          FLOOR: option.threshold_floor = value[15:0];
+          FRACTION: option.fraction = value[7:0];
+          default: option.point_base = value[8:0];
+        endcase
+        if (!holds(option)) options.push_back(option);
+      end
+      config_time = $realtime;
+    endfunction
+
+    function void commit();
+      options.delete();
+      options.push_back(registers);
+    endfunction
   endclass
 
   instance_feed feeds [INSTANCES];
 
   // CORE DOMAIN STATE
+  // The bench keeps its own copy of the pair's reset retiming. Bit k of the history is the reset port as sampled
+  // k edges before the latest one, and both blocks sample the port's value RESET_STAGES edges late. The
+  // retiming registers start unknown, so the history starts high and judges nothing until they have filled.
+  bit [RESET_STAGES+1:0] port_history = '1;
+  bit block_rst_n = 1'b0;      // the blocks' reset pins at this edge
   bit core_seen_reset = 1'b0;
-  int core_low_edges = 0;
-  bit core_was_high = 1'b0;    // the reset port at the last edge
-  bit core_active = 1'b0;      // the core takes inputs from the second edge after the port rises
+  int core_low_edges = 0;      // edges at which the blocks sample their reset low
+  bit core_active = 1'b0;      // the blocks' core registers run at this edge
+  longint first_active_cycle = -1;
   bit measure = 1'b0;
 
   // west neighbour
   bit west_enable = 1'b0;
   int west_rate = 0;
   int west_budget = 0;
+  bit west_status_bits = 1'b0;          // west words may carry bits 127:126
   int west_credit = CHAIN_CREDITS;
+  int west_taken = 0;
   bit [127:0] west_data [$];
   longint west_arrival [$];
   bit west_quiet [$];
@@ -250,6 +334,13 @@ module rinjani_pke_pair_tb;
   bit record_order = 1'b0;
   int order [$];
 
+  // reset probes
+  bit exit_probe = 1'b0;       // a west word and an east credit one edge before the cores run, both to be ignored
+  int exit_probes = 0;
+  bit [127:0] probe_word = '0;
+  bit entry_check = 1'b0;      // both spectrum inputs idle and ready as the reset arrives
+  int entries_checked = 0;
+
   // line timestamp
   int line_count = 0;
   int strobe_line = 0;                 // the last line whose strobe has gone out
@@ -262,6 +353,11 @@ module rinjani_pke_pair_tb;
   longint lead_min = 1000000;
   longint lead_max = 0;
   int lead_lines = 0;
+
+  // The blocks' core registers run at the next edge.
+  function automatic bit active_next();
+    return core_seen_reset && port_history[RESET_STAGES-1] && port_history[RESET_STAGES];
+  endfunction
 
   // SPECTRUM SOURCE
   function automatic void enqueue(instance_feed feed, pke_spectrum spectrum, int line, bit first);
@@ -312,8 +408,8 @@ module rinjani_pke_pair_tb;
       if (core_cycle + 1 - last_strobe_edge < STROBE_LEAD) return;
     end
     spec_valid[i] = 1'b1;
-    spec_first[i] = feed.beat == 0;
-    if (feed.beat == 0) spec_point[6*i +: 6] = 6'(feed.current.point);
+    spec_first[i] = feed.beat == 0 && !feed.current.stray;
+    if (spec_first[i]) spec_point[6*i +: 6] = 6'(feed.current.point);
     spec_data[192*i +: 192] = feed.current.beat_data(feed.beat);
   endfunction
 
@@ -324,7 +420,7 @@ module rinjani_pke_pair_tb;
       else void'(feed.pending_lines.pop_front());
     end
     feed.beat++;
-    if (feed.beat >= feed.current.beats) feed.current = null;
+    if (feed.current.stray || feed.beat >= feed.current.beats) feed.current = null;
     else feed.stall = feed.current.stall[feed.beat];
   endfunction
 
@@ -337,7 +433,7 @@ module rinjani_pke_pair_tb;
     bit blocked;
     ts_in_strobe = 1'b0;
     ts_in = random.next();
-    if (!(core_rst_n && core_was_high)) return;
+    if (!active_next()) return;
     line = strobe_line + 1;
     due = 1'b0;
     blocked = 1'b0;
@@ -362,18 +458,31 @@ module rinjani_pke_pair_tb;
   function automatic void drive_neighbours();
     chain_in_valid = 1'b0;
     chain_in_data = random.word128();
-    if (west_enable && core_rst_n && core_was_high && west_credit > 0 && west_budget > 0 && random.chance(west_rate)) begin
+    chain_out_credit = 1'b0;
+
+    // The edge before the cores run again: the blocks sample their reset high but their registers are still held.
+    if (exit_probe && port_history[RESET_STAGES-1] && !port_history[RESET_STAGES]) begin
       chain_in_valid = 1'b1;
-      chain_in_data[127:126] = 2'b00;
+      chain_in_data = probe_word;
+      chain_out_credit = 1'b1;
+      exit_probes++;
+      return;
+    end
+
+    if (west_enable && active_next() && west_credit > 0 && west_budget > 0 && random.chance(west_rate)) begin
+      chain_in_valid = 1'b1;
+      if (!west_status_bits) chain_in_data[127:126] = 2'b00;
       west_budget--;
       west_sent.push_back(core_cycle + 1);
     end
 
-    chain_out_credit = 1'b0;
-    if (core_rst_n && core_was_high && east_returns > 0 && !east_hold && random.chance(east_rate)) begin
+    if (active_next() && east_returns > 0 && !east_hold && random.chance(east_rate)) begin
       chain_out_credit = 1'b1;
       east_returns--;
     end
+
+    // Credit returned while the cores are held in reset must be ignored.
+    if (exit_probe && !active_next() && core_seen_reset && random.chance(50)) chain_out_credit = 1'b1;
   endfunction
 
   always @(negedge core_clk) begin
@@ -394,6 +503,9 @@ module rinjani_pke_pair_tb;
       feeds[i].open = 1'b0;
       feeds[i].reserved = 0;
       feeds[i].line_tag = 0;
+      feeds[i].status_unsure = 1'b1;
+      feeds[i].access_toggle = 1'b0;
+      feeds[i].lines_bound.delete();
       if (feeds[i].current != null && feeds[i].beat > 0) feeds[i].current = null;
     end
     west_data.delete();
@@ -423,6 +535,17 @@ module rinjani_pke_pair_tb;
     if (ts_out_strobe !== 1'b0) fail({"ts_out_strobe is not low", cycle});
   endfunction
 
+  // Both blocks clear their registers at the second edge at which their reset pins are low, so both spectrum
+  // inputs, ready until then, fall after that same edge.
+  function automatic void check_entry();
+    if (core_low_edges == 2 && spec_ready !== 2'b11)
+      fail($sformatf("spec_ready is %b one edge before the blocks clear their registers", spec_ready));
+    if (core_low_edges == 3) begin
+      entries_checked++;
+      entry_check = 1'b0;
+    end
+  endfunction
+
   // EAST EDGE
   function automatic void report_word(string what, bit [127:0] word);
     string text;
@@ -430,11 +553,14 @@ module rinjani_pke_pair_tb;
     if (west_data.size() > 0) text = {text, $sformatf(" west head %h of cycle %0d;", west_data[0], west_arrival[0])};
     foreach (feeds[i]) begin
       if (feeds[i].expected.size() > 0) begin
-        text = {text, $sformatf(" u_pke%0d head point %0d (%s, beat 0 at cycle %0d, model: %s)", i,
+        text = {text, $sformatf(" u_pke%0d head point %0d (%s, beat 0 at cycle %0d", i,
                                 feeds[i].expected[0].point, feeds[i].expected[0].label,
-                                feeds[i].expected[0].beat0_cycle, feeds[i].expected[0].result.describe())};
+                                feeds[i].expected[0].beat0_cycle)};
+        if (feeds[i].expected[0].result != null)
+          text = {text, $sformatf(", model: %s", feeds[i].expected[0].result.describe())};
+        text = {text, ")"};
         foreach (feeds[i].expected[0].words[k])
-          text = {text, $sformatf(" expected %h (%s)", feeds[i].expected[0].words[k],
+          text = {text, $sformatf(" allows %h (%s);", feeds[i].expected[0].words[k],
                                   decode(feeds[i].expected[0].words[k]))};
       end
     end
@@ -461,9 +587,12 @@ module rinjani_pke_pair_tb;
   endfunction
 
   // A reservation is released when the word leaves its own instance, which the bench sees only for instance 1.
+  // A word's status bits count for the instance that made it.
   function automatic void take_local(instance_feed feed);
     void'(feed.expected.pop_front());
     feed.words_checked++;
+    if (chain_out_data[126]) feed.events[1] = 1'b1;
+    if (chain_out_data[127]) feed.events[2] = 1'b1;
     if (feed.index == 1) feed.reserved--;
     if (record_order) order.push_back(feed.index == 0 ? FROM_PKE0 : FROM_PKE1);
   endfunction
@@ -514,7 +643,7 @@ module rinjani_pke_pair_tb;
       else if (feeds[1].expected.size() > 0 && feeds[1].expected[0].allows(chain_out_data)) take_local(feeds[1]);
       else resynchronize();
     end
-    if (chain_out_credit) east_credit++;
+    if (chain_out_credit && core_active) east_credit++;
     if (east_credit > CHAIN_CREDITS) fail("bench returned more east credit than it holds slots");
     if (east_credit <= 1) low_credit_edges++;
   endfunction
@@ -528,6 +657,7 @@ module rinjani_pke_pair_tb;
     if (chain_in_valid && core_active) begin
       if (west_credit <= 0) fail("bench sent a west word without credit");
       west_credit--;
+      west_taken++;
       west_quiet.push_back(pair_empty());
       west_data.push_back(chain_in_data);
       west_arrival.push_back(core_cycle);
@@ -548,19 +678,27 @@ module rinjani_pke_pair_tb;
     return 0;
   endfunction
 
-  function automatic void expect_word(instance_feed feed);
+  // Every configuration that the core may hold at beat 0 gives a word that the contract allows.
+  function automatic void expect_word(instance_feed feed, bit cut);
     pke_expectation expected;
     pke_result result;
     expected = new();
     expected.point = feed.open_spectrum.point;
     expected.beat0_cycle = feed.open_cycle;
     expected.label = feed.open_spectrum.label;
-    result = feed.model.evaluate(feed.open_spectrum, feed.settings, feed.open_tag);
-    if (feed.model.uses_unloaded(feed.open_spectrum, result))
-      fail($sformatf("bench error: point %0d of u_pke%0d uses memory words that were never loaded",
-                     feed.open_spectrum.point, feed.index));
-    expected.add(result.word);
-    expected.result = result;
+    expected.result = null;
+    foreach (feed.open_options[k]) begin
+      if (cut) begin
+        expected.add(feed.model.cut_word(feed.open_spectrum.point, feed.open_options[k], feed.open_tag));
+      end else begin
+        result = feed.model.evaluate(feed.open_spectrum, feed.open_options[k], feed.open_tag);
+        if (feed.model.uses_unloaded(feed.open_spectrum, result))
+          fail($sformatf("bench error: point %0d of u_pke%0d uses memory words that were never loaded",
+                         feed.open_spectrum.point, feed.index));
+        expected.add(result.word);
+        if (expected.result == null) expected.result = result;
+      end
+    end
     feed.expected.push_back(expected);
   endfunction
 
@@ -570,6 +708,7 @@ module rinjani_pke_pair_tb;
     int line;
     longint lead;
     string label;
+    bit stray;
     i = feed.index;
     if (!(spec_valid[i] && spec_ready[i] === 1'b1)) return;
     if (feed.current == null) begin
@@ -578,6 +717,7 @@ module rinjani_pke_pair_tb;
     end
     label = feed.current.label;
     line = feed.current_line;
+    stray = feed.current.stray;
     advance(feed);
     if (measure) begin
       if (feed.first_beat < 0) begin
@@ -589,7 +729,12 @@ module rinjani_pke_pair_tb;
     end
 
     if (spec_first[i]) begin
-      if (feed.open) fail($sformatf("bench error: u_pke%0d had an open spectrum at beat 0", i));
+      // A new beat 0 cuts an open spectrum, which still owes its word.
+      if (feed.open) begin
+        expect_word(feed, 1'b1);
+        feed.cut_words++;
+        feed.events[0] = 1'b1;
+      end
       if (i == 1 && feed.reserved >= RESERVED_WORDS) fail("u_pke1 took beat 0 while eight point words were reserved");
       feed.reserved++;
       if (measure) feed.measured++;
@@ -599,6 +744,7 @@ module rinjani_pke_pair_tb;
       feed.open_cycle = core_cycle;
       feed.open_spectrum = new(point);
       feed.open_spectrum.label = label;
+      feed.open_options = feed.options;
       if (point == 0) begin
         lead = core_cycle - last_strobe_edge;
         if (lead < STROBE_LEAD) fail($sformatf("bench error: point 0 starts %0d cycles after a strobe", lead));
@@ -613,13 +759,15 @@ module rinjani_pke_pair_tb;
       feed.open_tag = feed.line_tag;
       for (int k = 0; k < LANES; k++) feed.open_spectrum.raw[k] = spec_data[192*i + 12*k +: 12];
     end else if (!feed.open) begin
-      fail($sformatf("bench error: u_pke%0d took a beat with no spectrum open", i));
+      if (!stray) fail($sformatf("bench error: u_pke%0d took a beat with no spectrum open", i));
+      feed.stray_beats++;
+      feed.events[0] = 1'b1;
     end else begin
       for (int k = 0; k < LANES; k++)
         feed.open_spectrum.raw[LANES*feed.open_beats + k] = spec_data[192*i + 12*k +: 12];
       feed.open_beats++;
       if (feed.open_beats == BEATS) begin
-        expect_word(feed);
+        expect_word(feed, 1'b0);
         feed.open = 1'b0;
       end
     end
@@ -647,19 +795,22 @@ module rinjani_pke_pair_tb;
     end
   endfunction
 
-  // The core registers its reset port, so its outputs are judged low from the second reset edge on.
+  // Each block registers its reset pin, so its registers clear at the second edge that samples the pin low.
   always @(posedge core_clk) begin
     core_cycle++;
-    core_active = core_rst_n === 1'b1 && core_was_high;
-    core_was_high = core_rst_n === 1'b1;
-    if (core_rst_n !== 1'b1) begin
+    block_rst_n = port_history[RESET_STAGES-1];
+    core_active = block_rst_n && port_history[RESET_STAGES];
+    port_history = {port_history[RESET_STAGES:0], core_rst_n === 1'b1};
+    if (!block_rst_n) begin
       core_low_edges++;
       if (core_low_edges == 1) core_resets++;
+      if (entry_check && core_seen_reset) check_entry();
       if (core_low_edges > 2 && core_seen_reset) check_core_in_reset();
       core_seen_reset = 1'b1;
       core_reset_state();
     end else begin
       core_low_edges = 0;
+      if (core_active && core_seen_reset && first_active_cycle < 0) first_active_cycle = core_cycle;
       if (core_seen_reset && feeds[0] != null) begin
         check_core_known();
         monitor_east();
@@ -671,12 +822,46 @@ module rinjani_pke_pair_tb;
   end
 
   // FABRIC OUTPUTS
-  // No interrupt is enabled, so irq stays low.
+  // The masters drive IDLE during the reset, and the slaves answer OKAY at once.
+  bit fabric_seen_reset = 1'b0;
+  int fabric_low_edges = 0;
+
+  function automatic void fabric_reset_state();
+    foreach (feeds[i]) begin
+      feeds[i].registers = RESET_CONFIG;
+      if (!feeds[i].holds(RESET_CONFIG)) feeds[i].options.push_back(RESET_CONFIG);
+      feeds[i].config_time = $realtime;
+      feeds[i].irq_enable = 0;
+      feeds[i].irq_enable_time = $realtime;
+      feeds[i].mem_command = '0;
+      foreach (feeds[i].staged[k]) feeds[i].staged[k] = '0;
+      feeds[i].events = '0;
+      feeds[i].status_unsure = 1'b1;
+      feeds[i].access_toggle = 1'b0;
+    end
+  endfunction
+
   always @(posedge fabric_clk) begin
-    if (fabric_rst_n === 1'b1 && core_seen_reset) begin
-      if ($isunknown({ahb_hreadyout, ahb_hresp, irq}))
-        fail($sformatf("unknown fabric output: hreadyout %b hresp %b irq %b", ahb_hreadyout, ahb_hresp, irq));
-      if (irq !== 2'b00) fail($sformatf("irq is %b with no interrupt enabled", irq));
+    if (fabric_rst_n !== 1'b1) begin
+      fabric_low_edges++;
+      if (fabric_low_edges == 1) fabric_resets++;
+      if (fabric_low_edges > 1 && fabric_seen_reset) begin
+        if (irq !== 2'b00) fail($sformatf("irq is %b during the fabric reset", irq));
+        if (ahb_hreadyout !== 2'b11 || ahb_hresp !== 2'b00)
+          fail($sformatf("hreadyout %b and hresp %b during the fabric reset", ahb_hreadyout, ahb_hresp));
+      end
+      fabric_seen_reset = 1'b1;
+      if (feeds[0] != null) fabric_reset_state();
+    end else begin
+      fabric_low_edges = 0;
+      if (fabric_seen_reset && feeds[0] != null) begin
+        if ($isunknown({ahb_hreadyout, ahb_hresp, irq}))
+          fail($sformatf("unknown fabric output: hreadyout %b hresp %b irq %b", ahb_hreadyout, ahb_hresp, irq));
+        foreach (feeds[i])
+          if (feeds[i].irq_enable == 0 && $realtime > feeds[i].irq_enable_time + 2 * FABRIC_PERIOD_PS * 1ps &&
+              irq[i] !== 1'b0)
+            fail($sformatf("irq[%0d] is high with no interrupt enabled", i));
+      end
     end
   end
 
@@ -690,544 +875,196 @@ module rinjani_pke_pair_tb;
   endtask
 
   // AHB MASTERS
-  task automatic bus_transfer(int i, bit write, logic [11:0] address, logic [31:0] wdata, output logic [31:0] rdata,
-                              output bit error);
-    @(negedge fabric_clk);
-    bus_select[i] = 1'b1;
-    bus_address[i] = address;
-    bus_trans[i] = NONSEQ;
-    bus_write[i] = write;
-    do @(posedge fabric_clk); while (ahb_hreadyout[i] !== 1'b1);
+  // One process drives each instance's bus, and the agents only post transfers to it. The simulator copies a
+  // task into every place that calls it, so the bus protocol is written out once.
+  bit bus_pending [INSTANCES] = '{default: 1'b0};
+  bit request_write [INSTANCES];
+  logic [11:0] request_address [INSTANCES];
+  logic [31:0] request_data [INSTANCES];
+  logic [2:0] request_size [INSTANCES];
+  bit request_now [INSTANCES];
+  logic [31:0] result_data [INSTANCES];
+  int result_response [INSTANCES];
+  int result_waits [INSTANCES];
+  realtime address_time [INSTANCES];
+  bit data_phase [INSTANCES] = '{default: 1'b0};
 
-    @(negedge fabric_clk);
+  function automatic void bus_idle(int i);
     bus_select[i] = 1'b0;
     bus_trans[i] = IDLE;
-    bus_wdata[i] = write ? wdata : 32'(random.next());
-    do @(posedge fabric_clk); while (ahb_hreadyout[i] !== 1'b1);
-    rdata = ahb_hrdata[32*i +: 32];
-    error = ahb_hresp[i] !== 1'b0;
-  endtask
+    bus_address[i] = 12'(random.next());
+    bus_write[i] = random.next() % 2;
+    bus_size[i] = 3'd2;
+  endfunction
 
-  // Each instance has one agent process, and the tests only post operations to it. The simulator copies a task
-  // into every place that calls it, so the bus protocol is called from here alone.
-  localparam int WAIT_READY = 0;
-  localparam int CONFIGURE = 1;
-  localparam int LOAD_POINT = 2;
-
-  bit agent_pending [INSTANCES] = '{default: 1'b0};
-  int agent_operation [INSTANCES];
-  int agent_value [INSTANCES];
-
-  task automatic agent(int i);
-    instance_feed feed;
-    logic [31:0] value;
-    logic [31:0] command;
-    bit [255:0] word;
-    bit error;
-    int polls;
-    int point;
-    int address;
-    int target;
-    int step;
-    int steps;
+  task automatic bus_engine(int i);
+    bit previous_error;
     forever begin
-      wait (agent_pending[i]);
-      feed = feeds[i];
-      case (agent_operation[i])
-        CONFIGURE, WAIT_READY: begin
-          if (agent_operation[i] == CONFIGURE) begin
-            for (int k = 0; k < 4; k++) begin
-              case (k)
-                0: bus_transfer(i, 1'b1, START_THRESHOLD, 32'(feed.settings.start_threshold), value, error);
-                1: bus_transfer(i, 1'b1, FLOOR, 32'(feed.settings.threshold_floor), value, error);
-                2: bus_transfer(i, 1'b1, FRACTION, 32'(feed.settings.fraction), value, error);
-                default: bus_transfer(i, 1'b1, POINT_BASE, 32'(feed.settings.point_base), value, error);
-              endcase
-              if (error) fail($sformatf("u_pke%0d: configuration write answered ERROR", i));
-            end
-          end
-          polls = 0;
-          forever begin
-            bus_transfer(i, 1'b0, STATUS, '0, value, error);
-            if (error) fail($sformatf("u_pke%0d: STATUS read answered ERROR", i));
-            if (value[9] === 1'b0 && value[8] === 1'b1) break;
-            polls++;
-            if (polls > 400) begin
-              fail($sformatf("u_pke%0d: STATUS %h never showed the core ready and configured", i, value));
-              break;
-            end
-          end
+      wait (bus_pending[i]);
+      if (!request_now[i]) @(negedge fabric_clk);
+      bus_select[i] = 1'b1;
+      bus_address[i] = request_address[i];
+      bus_trans[i] = NONSEQ;
+      bus_write[i] = request_write[i];
+      bus_size[i] = request_size[i];
+      bus_burst[i] = 3'(random.next());
+      bus_protection[i] = 4'(random.next());
+      result_response[i] = OKAY;
+      forever begin
+        @(posedge fabric_clk);
+        if (fabric_rst_n !== 1'b1) begin
+          result_response[i] = ABORTED;
+          break;
         end
-
-        // Staged writes of every calibration and coefficient word of a point, from the desired image.
-        default: begin
-          point = agent_value[i];
-          for (step = 0; step < 40; step++) begin
-            if (step < 32) begin
-              target = step / 4;
-              address = 4 * point + step % 4;
-              word = feed.desired.calibration_word(target, address);
-              steps = 8;
-            end else begin
-              target = 8 + (point >> 5);
-              address = 8 * (point & 31) + step - 32;
-              word = {128'd0, feed.desired.coefficients[point][step - 32]};
-              steps = 4;
-            end
-            for (int k = 0; k < steps; k++) begin
-              if (feed.staged[k] !== word[32*k +: 32]) begin
-                bus_transfer(i, 1'b1, MEM_DATA + 12'(4 * k), word[32*k +: 32], value, error);
-                if (error) fail($sformatf("u_pke%0d: MEM_DATA%0d write answered ERROR", i, k));
-                feed.staged[k] = word[32*k +: 32];
-              end
-            end
-            command = 32'h8000_0000 | (32'(address) << 8) | 32'(target);
-            bus_transfer(i, 1'b1, MEM_COMMAND, command, value, error);
-            if (error) fail($sformatf("u_pke%0d: staged write to target %0d address %0d answered ERROR", i, target,
-                                      address));
-            else if (target < 8) feed.model.write_calibration(target, address, word);
-            else feed.model.write_coefficients(target - 8, address, word[127:0]);
-          end
-        end
-      endcase
-      agent_pending[i] = 1'b0;
-    end
-  endtask
-
-  initial agent(0);
-  initial agent(1);
-
-  task automatic request(int i, int operation, int value = 0);
-    agent_operation[i] = operation;
-    agent_value[i] = value;
-    agent_pending[i] = 1'b1;
-    wait (!agent_pending[i]);
-  endtask
-
-  task automatic both(int operation, int value = 0);
-    fork
-      request(0, operation, value);
-      request(1, operation, value);
-    join
-  endtask
-
-  // START-UP
-  // Each instance gets its own calibration, coefficients and settings, with points numbered from 0 and 64.
-  task automatic start_up(int points);
-    fork
-      begin
-        core_cycles(CORE_RESET_CYCLES + 8);
-        @(negedge core_clk);
-        core_rst_n = 1'b1;
+        if (ahb_hreadyout[i] === 1'b1) break;
       end
-      begin
-        fabric_cycles(FABRIC_RESET_CYCLES + 2);
+      address_time[i] = $realtime;
+      if (result_response[i] == ABORTED) begin
+        bus_idle(i);
+      end else begin
         @(negedge fabric_clk);
-        fabric_rst_n = 1'b1;
-      end
-    join
-    both(WAIT_READY);
-
-    for (int p = 0; p < points; p++) begin
-      foreach (feeds[i]) begin
-        random.realistic_calibration(feeds[i].desired, p);
-        random.realistic_coefficients(feeds[i].desired, p);
-      end
-      both(LOAD_POINT, p);
-    end
-
-    feeds[0].settings = '{start_threshold: 16'h0800, threshold_floor: 16'h0200, fraction: 8'h60, point_base: 9'd0};
-    feeds[1].settings = '{start_threshold: 16'h0700, threshold_floor: 16'h0180, fraction: 8'h70, point_base: 9'd64};
-    both(CONFIGURE);
-  endtask
-
-  // TRAFFIC
-  // One line of points 0 to length-1, to each instance whose bit is set in targets. Instance 1 can start its
-  // line some cycles late.
-  task automatic send_line(int length, int targets, string label, int stall_percent = 0, int late = 0);
-    pke_spectrum spectrum;
-    line_count++;
-    for (int p = 0; p < length; p++) begin
-      foreach (feeds[i]) begin
-        if (targets[i]) begin
-          spectrum = random.realistic_spectrum(feeds[i].desired, p, random.range(1, 4));
-          spectrum.label = $sformatf("%s, line %0d", label, line_count);
-          if (stall_percent > 0)
-            foreach (spectrum.stall[b]) spectrum.stall[b] = random.chance(stall_percent) ? random.range(1, 5) : 0;
-          if (i == 1 && p == 0) spectrum.stall[0] = late;
-          enqueue(feeds[i], spectrum, line_count, p == 0);
+        bus_idle(i);
+        bus_wdata[i] = request_write[i] ? request_data[i] : 32'(random.next());
+        data_phase[i] = 1'b1;
+        result_waits[i] = 0;
+        previous_error = 1'b0;
+        forever begin
+          @(posedge fabric_clk);
+          if (fabric_rst_n !== 1'b1) begin
+            result_response[i] = ABORTED;
+            break;
+          end
+          if (ahb_hreadyout[i] === 1'b1) break;
+          previous_error = ahb_hresp[i] === 1'b1;
+          result_waits[i]++;
+        end
+        data_phase[i] = 1'b0;
+        if (result_response[i] != ABORTED) begin
+          result_data[i] = ahb_hrdata[32*i +: 32];
+          if (ahb_hresp[i] !== 1'b0 && ahb_hresp[i] !== 1'b1)
+            fail($sformatf("u_pke%0d: hresp unknown at address %h", i, request_address[i]));
+          result_response[i] = ahb_hresp[i] === 1'b1 ? ERROR : OKAY;
+          if (result_response[i] == ERROR && !previous_error)
+            fail($sformatf("u_pke%0d: ERROR at address %h without its first cycle", i, request_address[i]));
+          if (result_response[i] == OKAY && !request_write[i] && $isunknown(result_data[i]))
+            fail($sformatf("u_pke%0d: hrdata unknown at address %h", i, request_address[i]));
+          if (result_response[i] == OKAY && result_waits[i] != 0 && request_address[i] != MEM_COMMAND)
+            fail($sformatf("u_pke%0d: access to %h took %0d wait states", i, request_address[i], result_waits[i]));
         end
       end
+      bus_pending[i] = 1'b0;
     end
   endtask
 
-  function automatic bit sources_idle();
-    return feeds[0].current == null && feeds[0].queue.size() == 0 && feeds[1].current == null &&
-           feeds[1].queue.size() == 0;
+  initial bus_engine(0);
+  initial bus_engine(1);
+
+  task automatic transfer(int i, bit write, logic [11:0] address, logic [31:0] data, output logic [31:0] rdata,
+                          output int response, input logic [2:0] size = 3'd2, input bit now = 1'b0);
+    request_write[i] = write;
+    request_address[i] = address;
+    request_data[i] = data;
+    request_size[i] = size;
+    request_now[i] = now;
+    bus_pending[i] = 1'b1;
+    wait (!bus_pending[i]);
+    rdata = result_data[i];
+    response = result_response[i];
+  endtask
+
+  // REGISTER SHADOW
+  function automatic string response_name(int response);
+    return response == OKAY ? "OKAY" : response == ERROR ? "ERROR" : "nothing, cut by a fabric reset";
   endfunction
 
-  task automatic wait_sources();
-    while (!sources_idle()) @(posedge core_clk);
-  endtask
-
-  task automatic wait_drain(string what, int limit = 20000);
-    int cycles;
-    cycles = 0;
-    while (!(pair_empty() && west_budget == 0)) begin
-      @(posedge core_clk);
-      cycles++;
-      if (cycles > limit) begin
-        fail($sformatf("%s: traffic did not drain (%0d and %0d words expected, %0d west words, %0d and %0d spectra queued)",
-                       what, feeds[0].expected.size(), feeds[1].expected.size(), west_data.size(),
-                       feeds[0].queue.size(), feeds[1].queue.size()));
-        return;
+  function automatic void shadow_write(int i, logic [11:0] address, logic [31:0] value);
+    instance_feed feed;
+    feed = feeds[i];
+    case (address)
+      START_THRESHOLD: begin
+        feed.registers.start_threshold = value[15:0];
+        feed.widen(address, value);
       end
-    end
-    core_cycles(4);
-  endtask
-
-  // Stops the west neighbour and waits for its words and credits to come back.
-  task automatic check_west_credit(string what);
-    west_budget = 0;
-    core_cycles(2);
-    wait_drain(what);
-    core_cycles(8);
-    if (west_credit != CHAIN_CREDITS)
-      fail($sformatf("%s: the west neighbour holds %0d credits after draining, not %0d", what, west_credit,
-                     CHAIN_CREDITS));
-  endtask
-
-  // Eight words back to back from the west, each sent in the cycle after the one before.
-  task automatic west_burst(string what);
-    bit west_was_enabled;
-    west_was_enabled = west_enable;
-    west_sent.delete();
-    west_enable = 1'b1;
-    west_rate = 100;
-    west_budget = CHAIN_CREDITS;
-    while (west_budget > 0) @(posedge core_clk);
-    for (int k = 1; k < west_sent.size(); k++)
-      if (west_sent[k] != west_sent[k-1] + 1)
-        fail($sformatf("%s: west word %0d went out %0d cycles after the one before", what, k,
-                       west_sent[k] - west_sent[k-1]));
-    check_west_credit(what);
-    west_enable = west_was_enabled;
-  endtask
-
-  // With east credit withheld, exactly eight words leave the pair, and the rest follow once credit returns.
-  task automatic check_east_credit(string what);
-    longint start;
-    longint held;
-    wait_drain(what);
-    east_hold = 1'b1;
-    start = departures;
-    west_enable = 1'b1;
-    west_rate = 100;
-    west_budget = CHAIN_CREDITS + 4;
-    core_cycles(200);
-    held = departures - start;
-    if (held != CHAIN_CREDITS)
-      fail($sformatf("%s: %0d words left the east edge on the credit that the pair holds, not %0d", what, held,
-                     CHAIN_CREDITS));
-    east_hold = 1'b0;
-    check_west_credit(what);
-    west_enable = 1'b0;
-  endtask
-
-  task automatic pulse_core_reset(int cycles);
-    @(negedge core_clk);
-    core_rst_n = 1'b0;
-    repeat (cycles) @(posedge core_clk);
-    @(negedge core_clk);
-    core_rst_n = 1'b1;
-  endtask
-
-  function automatic void check_line_tags();
-    instance_feed west_feed;
-    instance_feed east_feed;
-    int lines;
-    west_feed = feeds[0];
-    east_feed = feeds[1];
-    lines = 0;
-    foreach (west_feed.lines_bound[line]) begin
-      if (east_feed.lines_bound.exists(line)) begin
-        lines++;
-        if (west_feed.lines_bound[line] != east_feed.lines_bound[line])
-          fail($sformatf("bench error: line %0d expects tag %h in u_pke0 and %h in u_pke1", line,
-                         west_feed.lines_bound[line], east_feed.lines_bound[line]));
+      FLOOR: begin
+        feed.registers.threshold_floor = value[15:0];
+        feed.widen(address, value);
       end
-    end
-    note("tags", $sformatf("%0d lines bound one tag in both instances, strobe lead %0d to %0d cycles over %0d line starts",
-                           lines, lead_min, lead_max, lead_lines));
+      FRACTION: begin
+        feed.registers.fraction = value[7:0];
+        feed.widen(address, value);
+      end
+      POINT_BASE: begin
+        feed.registers.point_base = value[8:0];
+        feed.widen(address, value);
+      end
+      STATUS: for (int k = 0; k < 3; k++) if (value[k]) feed.events[k] = 1'b0;
+      IRQ_ENABLE: begin
+        feed.irq_enable = int'(value[2:0]);
+        feed.irq_enable_time = $realtime;
+      end
+      MEM_COMMAND: feed.mem_command = value & 32'h8000_FF0F;
+      default: if (address >= MEM_DATA && address < MEM_DATA + 32) feed.staged[(address - MEM_DATA) / 4] = value;
+    endcase
   endfunction
 
-  // Holds east credit until instance 1 keeps words of its own and its input buffer is full of upstream words.
-  // Once credit returns, at most two local words that were already past the merge may leave ahead of the
-  // eight upstream words.
-  task automatic upstream_first(bit from_west, string what);
-    int upstream;
-    int kind;
-    int local_ahead;
-    east_hold = 1'b1;
-    send_line(4, 2'b10, {what, ", own words"});
-    send_line(4, 2'b10, {what, ", own words"});
-    send_line(4, 2'b10, {what, ", own words"});
-    core_cycles(600);
-    if (from_west) begin
-      west_enable = 1'b1;
-      west_rate = 100;
-      west_budget = CHAIN_CREDITS;
-    end else begin
-      send_line(4, 2'b01, {what, ", upstream words"});
-      send_line(4, 2'b01, {what, ", upstream words"});
-    end
-    core_cycles(600);
+  function automatic logic [31:0] shadow_read(int i, logic [11:0] address);
+    instance_feed feed;
+    feed = feeds[i];
+    case (address)
+      ID: return BLOCK_ID;
+      START_THRESHOLD: return 32'(feed.registers.start_threshold);
+      FLOOR: return 32'(feed.registers.threshold_floor);
+      FRACTION: return 32'(feed.registers.fraction);
+      POINT_BASE: return 32'(feed.registers.point_base);
+      IRQ_ENABLE: return 32'(feed.irq_enable);
+      MEM_COMMAND: return feed.mem_command;
+      default: return feed.staged[(address - MEM_DATA) / 4];
+    endcase
+  endfunction
 
-    order.delete();
-    record_order = 1'b1;
-    east_rate = 100;
-    east_hold = 1'b0;
-    wait_drain(what);
-    record_order = 1'b0;
-    west_enable = 1'b0;
+  // A STATUS read with CONFIG_PENDING low, sent after the last write, shows that the core holds the registers.
+  function automatic void check_status_value(int i, logic [31:0] value, bit quiet);
+    instance_feed feed;
+    feed = feeds[i];
+    if (value[31:10] !== '0 || value[7:3] !== '0) fail($sformatf("u_pke%0d: STATUS unused bits set: %h", i, value));
+    if (value[9] === 1'b0 && value[8] === 1'b1 && address_time[i] > feed.config_time) feed.commit();
+    if (quiet && !feed.status_unsure && value[2:0] !== feed.events)
+      fail($sformatf("u_pke%0d: STATUS bits 2:0 read %b, expected %b from the words and beats seen", i, value[2:0],
+                     feed.events));
+  endfunction
 
-    kind = from_west ? FROM_WEST : FROM_PKE0;
-    upstream = 0;
-    local_ahead = 0;
-    foreach (order[k]) begin
-      if (upstream < CHAIN_CREDITS) begin
-        if (order[k] == kind) upstream++;
-        else if (order[k] == FROM_PKE1) local_ahead++;
-      end
-    end
-    note(what, $sformatf("%0d words left after credit returned, %0d of u_pke1 ahead of the eight buffered upstream words",
-                         order.size(), local_ahead));
-    if (upstream < CHAIN_CREDITS) fail($sformatf("%s: only %0d upstream words left the east edge", what, upstream));
-    if (local_ahead > 2) fail($sformatf("%s: %0d words of u_pke1 left ahead of the upstream words in its input buffer",
-                                        what, local_ahead));
+  task automatic write_register(int i, logic [11:0] address, logic [31:0] value, input int expected = OKAY,
+                                input logic [2:0] size = 3'd2);
+    logic [31:0] unused;
+    int response;
+    transfer(i, 1'b1, address, value, unused, response, size);
+    if (response != expected)
+      fail($sformatf("u_pke%0d: write of %h to %h answered %s, expected %s", i, value, address,
+                     response_name(response), response_name(expected)));
+    if (response == OKAY) shadow_write(i, address, value);
   endtask
 
-  // TESTS
-  task automatic test_workload();
-    longint first;
-    longint last;
-    longint cycles;
-    int spectra;
-    realtime first_time;
-    realtime last_time;
-    note("workload", "both instances fed back to back, eight lines of eight points, strobes at the least lead");
-    start_up(8);
-    east_rate = 100;
-    measure = 1'b1;
-    for (int line = 0; line < 8; line++) send_line(8, 2'b11, "workload");
-    wait_drain("workload");
-    measure = 1'b0;
-
-    first = feeds[0].first_beat < feeds[1].first_beat ? feeds[0].first_beat : feeds[1].first_beat;
-    last = feeds[0].last_beat > feeds[1].last_beat ? feeds[0].last_beat : feeds[1].last_beat;
-    first_time = feeds[0].first_time < feeds[1].first_time ? feeds[0].first_time : feeds[1].first_time;
-    last_time = feeds[0].last_time > feeds[1].last_time ? feeds[0].last_time : feeds[1].last_time;
-    cycles = last - first + 1;
-    spectra = feeds[0].measured + feeds[1].measured;
-    $display("FIGURE workload_cycles %0d", cycles);
-    $display("FIGURE workload_spectra %0d", spectra);
-    $display("FIGURE lanes 16");
-    $display("FIGURE workload_start_ns %0.1f", first_time / 1ns);
-    $display("FIGURE workload_end_ns %0.1f", last_time / 1ns);
-    foreach (feeds[i]) begin
-      note("workload", $sformatf("u_pke%0d took %0d spectra in %0d cycles", i, feeds[i].measured,
-                                 feeds[i].last_beat - feeds[i].first_beat + 1));
-      if (feeds[i].last_beat - feeds[i].first_beat + 1 != 16 * feeds[i].measured)
-        fail($sformatf("throughput: u_pke%0d took %0d spectra in %0d cycles, not %0d", i, feeds[i].measured,
-                       feeds[i].last_beat - feeds[i].first_beat + 1, 16 * feeds[i].measured));
-    end
-    if (cycles != 8 * spectra) fail($sformatf("throughput: the pair took %0d spectra in %0d cycles, not %0d", spectra,
-                                              cycles, 8 * spectra));
-    check_line_tags();
-    check_west_credit("workload");
+  task automatic read_register(int i, logic [11:0] address, output logic [31:0] value, input int expected = OKAY,
+                               input logic [2:0] size = 3'd2, input bit quiet = 1'b0);
+    int response;
+    transfer(i, 1'b0, address, '0, value, response, size);
+    if (response != expected)
+      fail($sformatf("u_pke%0d: read of %h answered %s, expected %s", i, address, response_name(response),
+                     response_name(expected)));
+    if (response == OKAY && address == STATUS) check_status_value(i, value, quiet);
   endtask
 
-  task automatic test_chain();
-    note("chain", "single west words cross the empty pair in exactly seven cycles");
-    start_up(4);
-    west_enable = 1'b1;
-    west_rate = 3;
-    west_budget = 12;
-    wait_drain("single west words");
-
-    note("chain", "eight west words back to back use every credit and get it back");
-    west_burst("eight west words");
-
-    note("chain", "west words and both instances' words interleaved, each stream in order");
-    west_enable = 1'b1;
-    west_rate = 40;
-    west_budget = 300;
-    for (int line = 0; line < 4; line++) send_line(4, 2'b11, "interleaved");
-    wait_sources();
-    check_west_credit("interleaved");
-
-    note("chain", "west words ahead of u_pke1's own words at its merge");
-    upstream_first(1'b1, "west words first");
-    note("chain", "u_pke0's words ahead of u_pke1's own words at its merge");
-    upstream_first(1'b0, "u_pke0 words first");
-
-    note("chain", "east credit returned at random while all three streams run");
-    west_enable = 1'b1;
-    east_rate = 30;
-    west_rate = 50;
-    west_budget = 200;
-    for (int line = 0; line < 4; line++) send_line(4, 2'b11, "slow east", 10);
-    wait_sources();
-    check_west_credit("slow east");
-    east_rate = 100;
-    west_enable = 1'b0;
-    note("chain", $sformatf("west words through the empty pair: %0d in %0d cycles, %0d fewer, %0d more",
-                            quiet_latency[0], PAIR_LATENCY, quiet_latency[1], quiet_latency[2] + quiet_latency[3]));
-    if (quiet_latency[0] == 0) fail("no west word crossed the empty pair");
-    check_line_tags();
+  task automatic expect_register(int i, logic [11:0] address, string what);
+    logic [31:0] value;
+    logic [31:0] expected;
+    expected = shadow_read(i, address);
+    read_register(i, address, value);
+    if (value !== expected)
+      fail($sformatf("u_pke%0d: %s: register %h reads %h, expected %h", i, what, address, value, expected));
   endtask
 
-  task automatic test_timestamp();
-    note("timestamp", "strobes cross the pair: single, five in a row, then spread out");
-    start_up(4);
-    strobe_request = 1'b1;
-    core_cycles(12);
-    for (int k = 0; k < 5; k++) begin
-      strobe_request = 1'b1;
-      @(posedge core_clk);
-    end
-    core_cycles(12);
-    for (int k = 0; k < 6; k++) begin
-      strobe_request = 1'b1;
-      core_cycles(random.range(2, 9));
-    end
-    core_cycles(12);
-
-    note("timestamp", "lines of three and four points in both instances, each strobe 32 cycles ahead of its line");
-    for (int line = 0; line < 6; line++) send_line(3 + line % 2, 2'b11, "least lead");
-    wait_drain("least lead");
-    if (lead_min != STROBE_LEAD) fail($sformatf("bench error: the least strobe lead was %0d cycles", lead_min));
-
-    note("timestamp", "u_pke1 starts its lines up to twenty cycles after u_pke0");
-    for (int line = 0; line < 4; line++) send_line(4, 2'b11, "late u_pke1", 0, random.range(1, 20));
-    wait_drain("late u_pke1");
-
-    note("timestamp", "strobes between lines and during spectra that are not line starts");
-    for (int line = 0; line < 3; line++) begin
-      send_line(4, 2'b11, "strobe in the line", 5);
-      core_cycles(70);
-      strobe_request = 1'b1;
-      wait_drain("strobe in the line");
-    end
-    check_line_tags();
-  endtask
-
-  task automatic test_stalls();
-    note("stalls", "east credit withheld with the chain full, then released, three times");
-    start_up(4);
-    west_enable = 1'b1;
-    for (int round = 0; round < 3; round++) begin
-      east_hold = 1'b1;
-      west_rate = random.range(20, 60);
-      west_budget = random.range(10, 40);
-      for (int line = 0; line < 4; line++) send_line(random.range(3, 4), 2'b11, $sformatf("held chain %0d", round));
-      core_cycles(random.range(300, 700));
-      east_hold = 1'b0;
-      wait_sources();
-      check_west_credit("held chain");
-      west_enable = 1'b1;
-    end
-
-    note("stalls", "spectrum stalls, slow east credit and short holds together");
-    west_rate = 40;
-    west_budget = 250;
-    for (int line = 0; line < 8; line++) send_line(random.range(3, 4), 2'b11, "stalls", 25);
-    while (!sources_idle()) begin
-      east_rate = random.range(15, 100);
-      east_hold = random.chance(20);
-      core_cycles(random.range(10, 120));
-    end
-    east_hold = 1'b0;
-    east_rate = 100;
-    check_west_credit("stalls");
-    check_line_tags();
-  endtask
-
-  task automatic test_core_reset();
-    note("core_reset", "a common core reset in mid-traffic, both instances and the west streaming");
-    start_up(4);
-    west_enable = 1'b1;
-    west_rate = 30;
-    west_budget = 1000;
-    east_rate = 70;
-    for (int line = 0; line < 6; line++) send_line(4, 2'b11, "around a core reset");
-    core_cycles(random.range(80, 300));
-    pulse_core_reset(CORE_RESET_CYCLES);
-    note("core_reset", $sformatf("%0d words and open spectra were dropped", dropped_words));
-    both(WAIT_READY);
-    wait_sources();
-    west_budget = 0;
-    west_enable = 1'b0;
-    check_west_credit("core reset in mid-traffic");
-
-    note("core_reset", "after the reset, eight west words back to back and exactly eight east credits");
-    east_rate = 100;
-    west_burst("after the core reset");
-    check_east_credit("after the core reset");
-
-    note("core_reset", "a common core reset with the chain full");
-    east_hold = 1'b1;
-    west_enable = 1'b1;
-    west_rate = 100;
-    west_budget = 30;
-    for (int line = 0; line < 4; line++) send_line(4, 2'b11, "full chain");
-    core_cycles(random.range(400, 600));
-    note("core_reset", $sformatf("spec_ready is %b and %0d words wait before the reset", spec_ready,
-                                 west_data.size() + feeds[0].expected.size() + feeds[1].expected.size()));
-    pulse_core_reset(CORE_RESET_CYCLES);
-    east_hold = 1'b0;
-    both(WAIT_READY);
-    wait_sources();
-    west_enable = 1'b0;
-    check_west_credit("core reset with the chain full");
-    west_burst("after the reset of the full chain");
-    check_east_credit("after the reset of the full chain");
-
-    note("core_reset", "traffic after the resets");
-    for (int line = 0; line < 2; line++) send_line(4, 2'b11, "after the resets");
-    wait_drain("after the resets");
-    check_line_tags();
-  endtask
-
-  task automatic test_mixed();
-    int event_kind;
-    note("mixed", "random lines, west words, stalls and east credit, with one core reset");
-    start_up(4);
-    west_enable = 1'b1;
-    for (int round = 0; round < 6; round++) begin
-      west_rate = random.range(0, 70);
-      west_budget = random.range(0, 60);
-      for (int line = 0; line < 3; line++)
-        send_line(random.range(3, 4), random.range(1, 3), $sformatf("mixed %0d", round), random.range(0, 30));
-      while (!sources_idle()) begin
-        east_rate = random.range(20, 100);
-        east_hold = random.chance(15);
-        core_cycles(random.range(5, 80));
-      end
-      east_hold = 1'b0;
-      if (round == 3) begin
-        send_line(4, 2'b11, "mixed reset");
-        core_cycles(random.range(20, 200));
-        pulse_core_reset(CORE_RESET_CYCLES);
-        both(WAIT_READY);
-        wait_sources();
-      end
-    end
-    east_rate = 100;
-    check_west_credit("mixed");
-    west_enable = 1'b0;
-    check_line_tags();
-  endtask
+  `include "pair_agent.svh"
+  `include "pair_tests.svh"
 
   // MAIN
   initial begin
@@ -1246,6 +1083,7 @@ module rinjani_pke_pair_tb;
     end
     foreach (feeds[i]) feeds[i] = new(i);
     random = new(seed);
+    probe_word = random.word128();
     $display("CASE start: test %s, seed %0d, core period %0d ps, fabric period %0d ps", test_name, seed, period_ps,
              FABRIC_PERIOD_PS);
 
@@ -1272,11 +1110,18 @@ module rinjani_pke_pair_tb;
       "stalls":     test_stalls();
       "core_reset": test_core_reset();
       "mixed":      test_mixed();
+      "memories":   test_memories();
+      "peaks":      test_peaks();
+      "resets":     test_resets();
+      "retiming":   test_retiming();
       default:      fail({"unknown test ", test_name});
     endcase
 
     $display("CASE end: %0d words of u_pke0, %0d of u_pke1, %0d west words and %0d strobes checked, %0d core resets",
              feeds[0].words_checked, feeds[1].words_checked, west_words_checked, strobes_checked, core_resets);
+    $display("CASE end: %0d fabric resets, %0d memory words read back, %0d cut words and %0d stray beats",
+             fabric_resets, words_read_back, feeds[0].cut_words + feeds[1].cut_words,
+             feeds[0].stray_beats + feeds[1].stray_beats);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;
