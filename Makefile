@@ -344,11 +344,12 @@ test-check-reset-x:
 # The pattern rule is not phony, since make skips pattern search for phony
 # targets.
 SIGNOFF_LEVELS := $(DESIGN)
-signoff-build-$(DESIGN): gds eco macro-power-views
+signoff-build-$(DESIGN): gds eco views macro-power-views
 .PHONY: signoff-build-$(DESIGN)
 
+# SIGNOFF_FLAGS passes --record or --release to every level's run.
 signoff-level-%: signoff-build-%
-	signoff run signoff/$*.toml
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS)
 
 signoff:
 	$(MAKE) -k $(addprefix signoff-level-,$(SIGNOFF_LEVELS)) check-floorplan test-check-floorplan checks \
@@ -474,16 +475,14 @@ $(PAIR_CTS)/cts.def: $(PAIR_PLACE)/place.def $(PAIR_FLOW_COMMON) flow/pair/cts.t
 	mkdir -p $(PAIR_CTS)
 	$(PAIR_ENV) PAIR_CORNERS=slow FLOW_IN=$(PAIR_PLACE)/place.def FLOW_OUT=$(PAIR_CTS) $(call layout,flow/pair/cts.tcl,$(PAIR_CTS)/cts.log)
 
-# Hold is repaired with the fast corner alone, after setup with the slow one.
-PAIR_HOLD := $(PAIR_BUILD)/hold
-$(PAIR_HOLD)/hold.def: $(PAIR_CTS)/cts.def $(PAIR_FLOW_COMMON) flow/pair/hold.tcl
-	mkdir -p $(PAIR_HOLD)
-	$(PAIR_ENV) PAIR_CORNERS=fast FLOW_IN=$(PAIR_CTS)/cts.def FLOW_OUT=$(PAIR_HOLD) $(call layout,flow/pair/hold.tcl,$(PAIR_HOLD)/hold.log)
-
+# Routing, setup repair and the taps' balance on the extracted routes hold the
+# slow corner alone, and hold repair after them the fast corner alone.
 PAIR_ROUTE := $(PAIR_BUILD)/route
-$(PAIR_ROUTE)/final.def: $(PAIR_HOLD)/hold.def $(PAIR_FLOW_COMMON) flow/pair/route.tcl
+$(PAIR_ROUTE)/route.def: $(PAIR_CTS)/cts.def $(PAIR_FLOW_COMMON) flow/pair/route.tcl
 	mkdir -p $(PAIR_ROUTE)
-	$(PAIR_ENV) PAIR_CORNERS=slow FLOW_IN=$(PAIR_HOLD)/hold.def FLOW_OUT=$(PAIR_ROUTE) $(call layout,flow/pair/route.tcl,$(PAIR_ROUTE)/route.log)
+	$(PAIR_ENV) PAIR_CORNERS=slow FLOW_IN=$(PAIR_CTS)/cts.def FLOW_OUT=$(PAIR_ROUTE) $(call layout,flow/pair/route.tcl,$(PAIR_ROUTE)/route.log)
+$(PAIR_ROUTE)/final.def: $(PAIR_ROUTE)/route.def $(PAIR_FLOW_COMMON) flow/pair/hold.tcl
+	$(PAIR_ENV) PAIR_CORNERS=fast FLOW_IN=$(PAIR_ROUTE)/route.def FLOW_OUT=$(PAIR_ROUTE) $(call layout,flow/pair/hold.tcl,$(PAIR_ROUTE)/hold.log)
 
 # The block's GDS joins the cells' layouts, so that each instance is streamed
 # from its own routed layout.
@@ -499,12 +498,11 @@ $(PAIR_GDS)/$(PAIR).gds: $(PAIR_ROUTE)/final.def $(GDS)/$(DESIGN).gds
 pair-floorplan: $(PAIR_FLOOR)/floorplan.def
 pair-place: $(PAIR_PLACE)/place.def
 pair-cts: $(PAIR_CTS)/cts.def
-pair-hold: $(PAIR_HOLD)/hold.def
 pair-route: $(PAIR_ROUTE)/final.def
 pair-gds: $(PAIR_GDS)/$(PAIR).gds
 pair-early: $(PAIR_PLACE)/place.def
 	signoff run signoff/$(PAIR).toml --early $< --out build/signoff/$(PAIR).early
-.PHONY: pair-floorplan pair-place pair-cts pair-hold pair-route pair-gds pair-early
+.PHONY: pair-floorplan pair-place pair-cts pair-route pair-gds pair-early
 
 SIGNOFF_LEVELS += $(PAIR)
 signoff-build-$(PAIR): pair-gds
@@ -542,9 +540,11 @@ ci: macro-power-views
 .PHONY: ci
 
 # The pair's router must end clean unless signoff/pending lists its routing.
-PAIR_ROUTE_LOG ?= $(PAIR_ROUTE)/route.log
+# The last router run may be the hold repair's, so its log is read after the
+# route stage's.
+PAIR_ROUTE_LOG ?= $(PAIR_ROUTE)/route.log $(PAIR_ROUTE)/hold.log
 check-pair-route: $(PAIR_ROUTE)/final.def
-	@count=$$(grep -o "Number of violations = [0-9]*" $(PAIR_ROUTE_LOG) | tail -1 | grep -o "[0-9]*$$"); \
+	@count=$$(cat $(PAIR_ROUTE_LOG) | grep -o "Number of violations = [0-9]*" | tail -1 | grep -o "[0-9]*$$"); \
 	  test -n "$$count" || { echo "the pair's route log has no violation count"; exit 1; }; \
 	  echo "pair router violations: $$count"; \
 	  test "$$count" = 0 || grep -q "^$(PAIR):routing" signoff/pending

@@ -35,32 +35,44 @@ set_load 10 [get_ports -filter "direction == output" {ahb_* irq}]
 # A port budget counted from the clock at the port would leave out the blocks'
 # insertion delay, which their Liberty views carry in every arc. Each domain
 # gets a virtual clock instead, whose source latency is the clock's mean
-# arrival at the blocks' registers: the arrival at the blocks' clock pins plus
+# arrival at the registers. For core_clk these are the pair's own reset
+# retiming registers once the tree is built, whose taps are aimed at the
+# blocks' mean register arrival, because the sign-off command counts the
+# budgets from them. Otherwise it is the arrival at the blocks' clock pins plus
 # the blocks' own insertion, taken midway between the least and the greatest
-# sum in this session. Before the tree that is the blocks' insertion alone.
-# The pair's own reset registers are left out of the window while it is read,
-# because before their taps are built they are clocked straight from the port.
-# Where a session holds two corners, setup takes the later corner's arrival and
-# hold the earlier one's. Synthesis has no latency report and times the ports
-# from the clock edge.
+# sum in this session, and before the tree the blocks' insertion alone. Where
+# a session holds two corners, setup takes the later corner's arrival and hold
+# the earlier one's. Synthesis has no latency report and times the ports from
+# the clock edge.
 set scenes {}
 foreach scene [expr {[info commands sta::scenes] ne "" ? [sta::scenes] : {}}] {
     lappend scenes [expr {[info commands $scene] ne "" ? [$scene name] : $scene}]
 }
 set own_clock_pins {}
-foreach pin [all_registers -clock_pins] {
-    if {![string match u_pke* [get_full_name $pin]]} { lappend own_clock_pins $pin }
+if {[info commands with_output_to_variable] ne ""} {
+    foreach pin [all_registers -clock_pins] {
+        if {[string match u_pke* [get_full_name $pin]]} continue
+        if {[catch { expr {abs([get_property $pin arrival_max_rise]) < 1e6} } reached] || !$reached} continue
+        lappend own_clock_pins $pin
+    }
 }
 foreach clock {core_clk fabric_clk} {
     set register_arrival($clock) {0 0}
     if {[info commands with_output_to_variable] eq ""} continue
+    if {$clock eq "core_clk" && [llength $own_clock_pins] && [info exists ::clock_tree_built] && $::clock_tree_built} {
+        set sum 0.0
+        foreach pin $own_clock_pins {
+            set sum [expr {$sum + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+        }
+        set mean [expr {$sum / [llength $own_clock_pins]}]
+        set register_arrival($clock) [list $mean $mean]
+        continue
+    }
     set arrivals {}
     foreach scene [expr {[llength $scenes] ? $scenes : {{}}}] {
         set command [list report_clock_latency -include_internal_latency -clocks $clock]
         if {$scene ne ""} { lappend command -scenes $scene }
-        if {[llength $own_clock_pins]} { set_disable_timing $own_clock_pins }
         with_output_to_variable report $command
-        if {[llength $own_clock_pins]} { unset_disable_timing $own_clock_pins }
         if {![regexp {rise -> rise.*?\n\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency} $report -> early late]} {
             error "no clock latency through the blocks for $clock"
         }

@@ -2,7 +2,10 @@ Rinjani-PKE design review
 =========================
 
 The plan was broken against concrete cases before design work started, and
-again from a second reading of the plan and the requirements. Each row gives
+again from a second reading of the plan and the requirements. The pair's first
+runs gave three more findings and the block's bench one, and the
+specification's changes for the pair were read a third time against the
+requirements. Each row gives
 the failing case, its severity, the fix now in the specification, and the test
 or run that shows it. Bench runs are named by their ``+test`` argument.
 
@@ -155,3 +158,128 @@ Second review
      - The fabric resends every register after its own reset, applied from a
        later spectrum.
      - bench ``fabric_reset``
+
+Pair runs
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R13
+     - One ``core_rst_n`` net across the pair misses setup at SS by 94.4 ps
+       into instance 0 and 71.1 ps into instance 1, and a row of eight is
+       about 2.8 mm wide.
+     - high
+     - The reset passes three retiming stages in the south strip, the last at
+       each instance's southwest corner on its own spine tap. Each repair
+       loads one corner.
+     - pair sign-off ``slack`` at every corner and mode; pair bench
+       ``retiming`` (32-cycle reset at the port from a random start state,
+       both instances' exit edge and credit of eight seen at the ports)
+   * - R14
+     - The pair's outline ends at the block pins, so its 326 edge ports have
+       no wire to extract and no room for a buffer.
+     - medium
+     - West and east strips with the ports at the die edge, a buffer each
+       and a routed wire to the block pin.
+     - pair sign-off ``parasitics`` and ``electrical``;
+       ``make check-pin-partners`` on the pair's edges
+   * - R15
+     - The views carry the late derate in every arc and the pair reads hold
+       on each crossing from instance 0's late clock-to-output.
+     - high
+     - Delay arcs are written nominal and derated by the pair like any cell,
+       check arcs come from the derated block, and each crossing input keeps
+       its port buffer at the pin.
+     - ``make check-flat-timing`` at SS, TT and FF
+
+Bench findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - Cut spectra of four beats, each with a peak in every beat, bring peaks
+       twice as fast as the centroid's queue drains, and rotate the store's
+       four slots every 16 cycles. A full spectrum sent fifth in such a burst
+       gets a wrong fourth distance.
+     - high
+     - Every spectrum takes at least 16 input cycles. A beat that cuts a
+       spectrum earlier is accepted and held, with ``spec_ready`` low, until
+       the slot ends.
+     - bench ``framing`` (the burst with the full spectrum fifth and sixth)
+
+Third review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - With the reset retimed, a west sender that follows the block's rule
+       sends at the first and second edge after ``core_rst_n`` rises at the
+       pair's port, while instance 0's chain is still in reset, and the words
+       and their credits are lost.
+     - high
+     - The specification counts the block's reset rules at the pair's port
+       three edges later, and the sources and consumers at a row's open ends
+       take their reset from a stage with the same count.
+     - pair bench, every run, with the bench's west sender, strobe and east
+       consumer counted from the pair's port three edges later; ``retiming``
+       drops a west word sent one edge early
+   * - P2
+     - The specification gave nominal delay arcs while the view script, the
+       pair's constraints and the integration notes still gave derated ones.
+     - high
+     - One rule in all four: nominal delay arcs derated by the top, derated
+       check arcs left alone.
+     - ``make check-flat-timing``
+   * - P3
+     - The pair's only reset hop was one block wide, so it never showed the
+       longest hop of a row of eight.
+     - medium
+     - The hop reach is derived (two block widths at SS), a row needs three
+       stages, and the pair's middle stage at the east end of the strip gives
+       a hop of two block widths back to instance 0.
+     - pair sign-off ``slack`` on the hop from the east stage to instance 0
+   * - P4
+     - The retiming registers are on no scan chain.
+     - low
+     - Accepted and stated: each is a pure delay of the reset, and its faults
+       show at the blocks' reset registers, which are scan flops.
+     - not tested; listed as a weakness
+   * - P5
+     - The integration notes gave the pair as 694.656 um wide and balanced the
+       taps to the insertion delay, and the specification gave the wrong cause
+       of the miss into instance 0.
+     - low
+     - The notes give 711.936 um and the mean register arrival, and the
+       specification gives the hold buffers as the cause.
+     - reading only
+   * - P6
+     - The size text derived the 160,000-cell ceiling from a swing that gives
+       120,000.
+     - low
+     - The ceiling is stated as a limit above any 16-lane build, and the
+       shortfall from 80,000 is given with its cause.
+     - reading only
+

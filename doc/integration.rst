@@ -81,6 +81,15 @@ at TT and FF, which is set by an SRAM read into the calibration memory.
 Abutment
 --------
 
+The row is built by abutment alone, with no top-level routing between
+instances. The instance is 347.328 x 175.23 um, a whole multiple of the
+1.728 um abutment grid (the least common multiple of the 0.054 um site and
+the 0.048 um and 0.064 um vertical track pitches), so every instance of a row
+placed at a multiple of the block width keeps its north and south pins on the
+chip's tracks. The pin order (``views/rinjani_pke.pins``) gives each pin's
+edge, offset and layer. The chain and timestamp pins lie on M4 and M6 between
+10.668 um and 53.868 um above the south edge.
+
 * Instances abut with no gap. Every west chain and timestamp pin of an
   instance sits at the same y offset and on the same layer as its east
   partner, so instance ``i``'s east pins overlap instance ``i+1``'s west pins
@@ -99,8 +108,13 @@ Clocks and resets
 -----------------
 
 * ``core_clk`` enters at each instance's southwest corner, where the chip's
-  clock spine runs. The chip balances its spine to the block's insertion
-  delay, which the Liberty models carry.
+  clock spine runs. The chip balances its spine so that the clock reaches
+  every instance's clock pin at the same time, and counts the block's own
+  insertion from the Liberty views (the latency table under Views). The
+  registers of an instance then see the clock at the pin's arrival plus that
+  insertion, which is where the port budgets are counted from. The pair's
+  spine is a root buffer at the port, a trunk to the midpoint between the two
+  clock pins and two arms of equal length.
 * ``fabric_clk`` enters on the north edge. It is asynchronous to
   ``core_clk``.
 * ``core_rst_n`` must rise on the same ``core_clk`` edge at every instance
@@ -163,11 +177,26 @@ the blocks' M7 strap pins where they cross.
 Power
 -----
 
-The block's supply pins are its M7 straps. The chip's grid on M8 and M9 must
-cross them, and the block's static drop is held to 1.0% of the supply when it
-is fed at those crossings. The sign-off run feeds it at the 256 points where
-M8 strap pairs on a 21.6 um pitch would cross the 32 M7 strap pairs. The chip's own grid has the other 1.0% of the 2%
-limit. Nothing of the block is drawn on M8 or M9.
+The block's supply pins are its M7 straps, 32 pairs at a 10.8 um pitch. The
+chip's grid on M8 and M9 must cross them, and the block's static drop is held
+to 1.0% of the supply when it is fed at those crossings. The block's drop
+analysis feeds it at the 256 points where M8 straps 1.6 um wide on a 21.6 um
+pitch per net cross the M7 pins: VDD straps centred 10.8 um above the block's
+south edge and every 21.6 um above that, VSS straps centred 21.6 um above it
+and every 21.6 um above that. The chip's M8 must cross the block at least at
+those heights. The chip's own grid has the other 1.0% of the 2% limit. Nothing
+of the block is drawn on M8 or M9. The pair's grid follows this rule and is
+derived in the specification (Pair level, Grid).
+
+AHB map
+-------
+
+Each instance is one AHB-Lite slave with its own ``hsel`` and a 4 KB window.
+It decodes ``haddr[11:0]`` and answers ERROR at an offset that the register
+map (*Rinjani-PKE interface*, Registers) does not list. The chip's decoder
+gives instance ``i`` of the row its own window and ``hsel``, and the point
+base register (``POINT_BASE``) of instance ``i`` should hold ``64 * i`` so that
+its words carry the line's point numbers.
 
 Test
 ----

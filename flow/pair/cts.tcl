@@ -1,6 +1,5 @@
 source $::env(FLOW_DIR)/pair/setup.tcl
 set block [ord::get_db_block]
-proc dbu {microns} { ord::microns_to_dbu $microns }
 set db [ord::get_db]
 
 # Buffers from one net to a point, spaced evenly and at most a repeater pitch
@@ -95,13 +94,6 @@ if {![regexp {rise -> rise.*?\n\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency} $report -> 
 set target [expr {($early + $late) / 2}]
 puts [format "cts: blocks' register arrival %.1f to %.1f ps, taps aimed at %.1f ps" $early $late $target]
 
-# The register at the port takes the chip's reset with no minimum delay after
-# the chip's own register arrival, so its tap is aimed earlier by the port
-# lead, to keep hold. Its setup keeps over 300 ps.
-set port_register [lindex [lmap iterm $reset_registers {
-    expr {[[[$iterm getInst] findITerm D] getNet] eq [$block findNet port_core_rst_n] ? $iterm : [continue]}
-}] 0]
-if {$port_register eq ""} { error "no retiming register takes port_core_rst_n" }
 set tap_master [$db findMaster $tap_buffer]
 set spine_master [$db findMaster $spine_buffer]
 foreach register $reset_registers index [lsearch -all $reset_registers *] {
@@ -129,8 +121,7 @@ foreach register $reset_registers index [lsearch -all $reset_registers *] {
         $register connect $net
         estimate_parasitics -placement
         set arrival [get_property [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] arrival_max_rise]
-        set aim [expr {$register eq $port_register ? $target - $port_tap_lead : $target}]
-        if {$step >= $span && $arrival >= $aim - $tap_tolerance} break
+        if {$step >= $span && $arrival >= $target - $tap_tolerance} break
         $register disconnect
     }
     if {$step > $tap_max_buffers} { error "tap for [$cell getName] reaches $arrival ps with $tap_max_buffers buffers" }

@@ -1,7 +1,5 @@
 source $::env(FLOW_DIR)/pair/setup.tcl
 set block [ord::get_db_block]
-proc dbu {microns} { ord::microns_to_dbu $microns }
-proc um {units} { ord::dbu_to_microns $units }
 
 # BLOCKS WEST TO EAST
 # Instance 0 lies west of instance 1, both R0, so that each east pin of

@@ -10,10 +10,9 @@ unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL ROUTE
-# The west and east port wires detour to buffers above and below the pin band,
-# which placement estimates short. Setup is repaired again on the routes, with
-# the slow corner alone loaded in this stage. The constraints are read again
-# first, because the boundary clocks take their latency from the routed spine.
+# Setup is repaired again on the routes, with the slow corner alone loaded in
+# this stage. The constraints are read again first, because the boundary
+# clocks take their latency from the routed tree.
 global_route -congestion_report_file $::env(FLOW_OUT)/congestion.rpt
 estimate_parasitics -global_routing
 read_sdc $::env(FLOW_SDC)
@@ -30,8 +29,6 @@ detailed_route -output_drc $::env(FLOW_OUT)/route_drc.rpt
 # Instance 0's east pins touch instance 1's west pins, so the router leaves
 # those nets without a wire and extraction leaves them without parasitics.
 # Each gets one wire on the pins' layer that covers exactly the two pin shapes.
-# The west and east ports are left as they are, because each port pin lies
-# inside its block pin and the extractor stops on any wire there (ODB-0420).
 set block [ord::get_db_block]
 set abutted 0
 foreach net [$block getNets] {
@@ -68,10 +65,41 @@ foreach net [$block getNets] {
     incr abutted
 }
 puts "ROUTE: $abutted abutted nets drawn over their pins"
-save_stage route
 
-# FILL
-filler_placement $fill_cells
-global_connect
-check_placement
-save_stage final
+# TAP BALANCE
+# The retiming taps were aimed with placement estimates, which run long on the
+# spine, so the routed taps clock their registers early. With the routes
+# extracted, each tap that falls short of the blocks' mean register arrival
+# gains buffers in front of its register, sized from the delay of its own last
+# buffer, and the touched nets are routed again.
+for {set round 1} {$round <= $tap_rounds} {incr round} {
+    extract_routes $::env(FLOW_OUT)/balance_$round.spef
+    set target [blocks_register_arrival]
+    set snapshot [placement_snapshot]
+    set added 0
+    foreach register [retiming_registers] {
+        set clock_net [[$register findITerm CLK] getNet]
+        set pin [get_pins -of_objects [get_nets [$clock_net getName]] -filter "direction == input"]
+        set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+        set driver [[lindex [lmap iterm [$clock_net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getInst]
+        set input [get_pins -of_objects [get_cells [$driver getName]] -filter "direction == input"]
+        set output [get_pins -of_objects [get_cells [$driver getName]] -filter "direction == output"]
+        set step [expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}]
+        set missing [expr {$target - $tap_tolerance / 2.0 - $arrival}]
+        puts [format "balance %d: %s clocked at %.1f ps against %.1f ps" $round [$register getName] $arrival $target]
+        if {$missing <= $tap_tolerance / 2.0} continue
+        set count [expr {max(1, int(round($missing / $step)))}]
+        lassign [$register getLocation] x y
+        for {set index 0} {$index < $count} {incr index} {
+            set name core_clk_tap_[regsub -all {[^A-Za-z0-9]} [$register getName] _]_${round}_$index
+            insert_buffer -buffer_cell $tap_buffer -net [get_nets [[[$register findITerm CLK] getNet] getName]] \
+                -load_pins [list $pin] -location [list [um $x] [um [expr {$y - 2 * [[$driver getMaster] getHeight]}]]] \
+                -buffer_name ${name}_buffer -net_name $name
+            incr added
+        }
+    }
+    puts "balance $round: $added tap buffers added"
+    if {!$added} break
+    reroute_changed $snapshot $::env(FLOW_OUT)/balance_${round}_drc.rpt
+}
+save_stage route

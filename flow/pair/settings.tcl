@@ -45,7 +45,7 @@ set hold_margin 10
 set tap_buffer BUFx4_ASAP7_75t_L
 set tap_max_buffers 40
 set tap_tolerance 8            ;# ps under the blocks' mean register arrival
-set port_tap_lead 60           ;# ps earlier for the register at the core_rst_n port
+set tap_rounds 3
 
 # REPEATERS
 set repeater_pitch 80.0        ;# longest unbuffered wire on the long reset and scan enable nets

@@ -56,3 +56,73 @@ proc report_stage {name} {
     puts [format "%s: setup WNS %.1f ps, hold WNS %.1f ps" $name \
         [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
+
+proc dbu {microns} { ord::microns_to_dbu $microns }
+proc um {units} { ord::dbu_to_microns $units }
+
+# The pair's own registers, the reset retiming stages.
+proc retiming_registers {} {
+    lmap inst [[ord::get_db_block] getInsts] {
+        expr {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] ? $inst : [continue]}
+    }
+}
+
+# Routed wires extracted and read, then the constraints again, because the
+# boundary clocks take their latency from the tree as it is timed.
+proc extract_routes {spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(FLOW_RCX_RULES)
+    write_spef $spef
+    read_spef $spef
+    read_sdc $::env(FLOW_SDC)
+    unset_case_analysis [get_ports scan_en]
+}
+
+# The blocks' mean register arrival: their clock pins' arrival plus their own
+# insertion, midway between the least and the greatest, with the pair's own
+# registers left out of the window.
+proc blocks_register_arrival {} {
+    set own [lmap register [retiming_registers] {
+        get_pins -of_objects [get_nets [[[$register findITerm CLK] getNet] getName]] -filter "direction == input"
+    }]
+    if {[llength $own]} { set_disable_timing $own }
+    with_output_to_variable report { report_clock_latency -include_internal_latency -clocks core_clk }
+    if {[llength $own]} { unset_disable_timing $own }
+    if {![regexp {rise -> rise.*?\n\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency} $report -> early late]} {
+        error "no clock latency through the blocks for core_clk"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+# Cells as they stand, to find the ones that a repair adds, resizes or moves.
+proc placement_snapshot {} {
+    set snapshot {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $snapshot
+}
+
+# Every net on a cell that is new, resized or moved loses its wires, and the
+# router rebuilds those nets and keeps the others.
+proc reroute_changed {snapshot drc_report} {
+    global_route -start_incremental
+    detailed_placement
+    set touched {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq $now} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report
+    puts "reroute: [dict size $touched] nets routed again"
+}
+
