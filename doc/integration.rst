@@ -168,8 +168,8 @@ of the south ports. An 8.64 um strip along the north holds the ``fabric_clk``
 spine and the buffers of the bus ports. An 8.64 um strip at the west and at
 the east holds the chain and timestamp ports at the die edge, each with its
 buffer and a routed wire to the block pin. Each retiming register's tap is
-aimed at the blocks' mean register arrival at SS, and the one at the port 60
-ps earlier, because the port's input has no minimum delay. The grid runs on
+balanced on the extracted routes to the blocks' mean register arrival at SS,
+and the pair's port budgets count from those registers. The grid runs on
 M8 and M9 over the whole pair, with M8 strap pairs on a 21.6 um pitch, VDD
 10.8 um above the blocks' south edge and VSS 10.8 um above that, and joins
 the blocks' M7 strap pins where they cross.

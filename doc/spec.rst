@@ -529,7 +529,9 @@ port for its minimum length (32 cycles) flushes them, and any power-up state
 clears within three edges. Each is clocked from a spine tap of its own, a
 chain of buffers from the nearest block clock pin, aimed at the blocks' mean
 register arrival at SS, so the hop from a corner register into its block sees
-the same clock as the block's own reset register. The registers are not on a
+the same clock as the block's own reset register. Placement estimates run
+long on the spine, so the taps are balanced again on the extracted routes,
+and the hold repair follows on the routes at the fast corner. The registers are not on a
 scan chain, because the pair adds no scan ports. Each is a pure delay of the
 reset, so a tester holds ``core_rst_n`` three cycles before a capture, and
 faults on them are seen at the blocks' reset registers, which are scan flops.
