@@ -1,7 +1,7 @@
 # FLOORPLAN
 set util 0.62                  ;# cells with scan plus macros, over the core
 set aspect 2.0                 ;# core width over height
-set cell_area {}               ;# um2 of cells with scan; empty: measured on the netlist
+set cell_area 10091            ;# um2 of cells with scan at RTL freeze, which fixed the outline
 set core_margin 2.16           ;# die edge to core, 8 rows
 set macro_halo 2.16            ;# rows kept clear around every macro
 set pin_gap 4.0                ;# between the pin edges of a facing pair
