@@ -396,6 +396,11 @@ logic band. Read data returns through the 4 um gap, on M5 to M7, which the
 macros do not block. The row is 17 um narrower than the core, which leaves
 about 8.5 um at each end.
 
+The outline is fixed at RTL freeze, so the floorplan script takes the
+10,091 um2 above, not the area measured on a later netlist. The fix for cut
+spectra (Front end pipeline) added 77 um2 of cells, which fill the same core
+to 61.9%.
+
 The die width is a whole multiple of the least common multiple of the site
 width (0.054 um) and the pitches of the vertical routing layers (0.048 um and
 0.064 um), which is 1.728 um. Abutted instances then keep their north and
