@@ -217,3 +217,37 @@ Not checked
 * The M9 straps are ideal, so any drop above M9 is the chip's.
 * The make targets were not run here. The script and the must-fail transform
   were run directly with the same arguments.
+
+Grid aligned with the block's feed points
+-----------------------------------------
+
+The figures above came from a grid whose M8 straps started with VSS, so the
+nets crossed the blocks at each other's feed points. With each strap pair
+starting with VDD (VDD centred 10.8 um above the blocks' south edge, VSS at
+21.6 um), M2 rails 0.090 um wide in the strips and M3 straps feeding the side
+strips' pin band, the same check on the rebuilt pair gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - sign-off (lumped at the centre row)
+     - own check, lumped
+     - own check, spread over the pins
+   * - VDD
+     - 2.6371 % (18.5 mV at u_pke1, 528.9, 104.895)
+     - 2.638 % (18.47 mV, of which 16.19 mV on M7)
+     - 0.267 % (1.87 mV)
+   * - VSS
+     - passes (worst at a strip cell, 0.61 %)
+     - 0.786 % (5.50 mV)
+     - 0.636 % (4.45 mV, 3.32 mV of it on the 19 um M7 stub below the first
+       VSS strap)
+
+With the straps aligned, VDD is now the net whose nearest strap lies 9.6 um
+from the centre row, and 16.2 of its 18.5 mV in the lumped model sit on that
+M7 run, which the block's spread current does not take. The sign-off's
+VDD item stays on a 'tool:' row, with this check standing in for the pair's
+share. Sign-off runs: lead_pair5 (strip drop 1.51 % before the wider M2
+rails), lead_ir5 (0.61 % with them), lead_pair9 (the pair rebuilt with its
+taps balanced).
