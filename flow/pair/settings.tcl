@@ -41,7 +41,9 @@ set spine_root_buffer BUFx12f_ASAP7_75t_L
 set spine_buffer BUFx8_ASAP7_75t_L
 set spine_repeater_pitch 90.0
 set spine_row 3.24             ;# height of the spine's buffers above the strip's outer edge
-set hold_margin 10
+set hold_margin 3               ;# ps at the fast corner
+set hold_buffer BUFx2_ASAP7_75t_L
+set hold_rounds 4
 set tap_buffer BUFx4_ASAP7_75t_L
 set tap_max_buffers 40
 set tap_tolerance 8            ;# ps under the blocks' mean register arrival
