@@ -15,6 +15,41 @@ report_stage global_route
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
+
+# PORT BUFFERS
+# Repair at placement can leave a port on logic with no buffer between
+# (spec_first, once the cut-spectrum fix gave it a gate of its own), so every
+# signal port that meets anything but a buffer gets one beside its pin before
+# the repair here, which must keep it.
+set die [[ord::get_db_block] getDieArea]
+set inserted 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] ne "SIGNAL" || [$net getSigType] eq "CLOCK" || [$bterm getName] in {core_clk fabric_clk}} continue
+    set buffered 1
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffered 0 }
+    }
+    if {$buffered} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set step [expr {[ord::microns_to_dbu $pin_buffer_reach] / 2}]
+    set distances [list $pin_x [expr {[$die xMax] - $pin_x}] $pin_y [expr {[$die yMax] - $pin_y}]]
+    switch [lsearch $distances [tcl::mathfunc::min {*}$distances]] {
+        0 { set pin_x [expr {$pin_x + $step}] }
+        1 { set pin_x [expr {$pin_x - $step}] }
+        2 { set pin_y [expr {$pin_y + $step}] }
+        3 { set pin_y [expr {$pin_y - $step}] }
+    }
+    insert_buffer -buffer_cell $pin_buffer -net [get_nets [$net getName]] \
+        -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+        -buffer_name port_buffer_$inserted -net_name port_net_$inserted
+    set_dont_touch [get_cells port_buffer_$inserted]
+    incr inserted
+}
+puts "route: $inserted ports buffered at their pins"
+
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
@@ -24,7 +59,6 @@ repair_timing -hold -hold_margin $hold_margin
 # so that the Liberty view's lumped pin capacitance is what the neighbour
 # drives. Repair leaves the first cell up to 110 um inside, and a top timed
 # with the views then read the crossing up to 10 ps off.
-set die [[ord::get_db_block] getDieArea]
 set crossing_inputs [concat [get_ports -filter "direction == input" {chain_in_* ts_in*}] [get_ports chain_out_credit]]
 set inserted 0
 foreach port $crossing_inputs {
@@ -47,6 +81,7 @@ foreach port $crossing_inputs {
     incr inserted
 }
 puts "route: $inserted crossing inputs buffered at their pins"
+
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_OUT)/congestion_repaired.rpt
 estimate_parasitics -global_routing
