@@ -102,4 +102,16 @@ for {set round 1} {$round <= $tap_rounds} {incr round} {
     if {!$added} break
     reroute_changed $snapshot $::env(FLOW_OUT)/balance_${round}_drc.rpt
 }
+
+# SETUP REPAIR ON THE ROUTES
+# The balanced taps move the boundary clocks later, so the input ports lose
+# what the taps gained, and setup is repaired once more on the extracted
+# routes.
+extract_routes $::env(FLOW_OUT)/setup_before.spef
+report_stage setup_before_repair
+set snapshot [placement_snapshot]
+repair_timing -setup -setup_margin $setup_margin
+reroute_changed $snapshot $::env(FLOW_OUT)/setup_drc.rpt
+extract_routes $::env(FLOW_OUT)/setup_after.spef
+report_stage setup
 save_stage route

@@ -41,6 +41,7 @@ set spine_root_buffer BUFx12f_ASAP7_75t_L
 set spine_buffer BUFx8_ASAP7_75t_L
 set spine_repeater_pitch 90.0
 set spine_row 3.24             ;# height of the spine's buffers above the strip's outer edge
+set setup_margin 10            ;# ps at SS on the extracted routes, as the sign-off read 5 ps less
 set hold_margin 3               ;# ps at the fast corner
 set hold_buffer BUFx2_ASAP7_75t_L
 set hold_rounds 4
