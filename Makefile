@@ -135,8 +135,9 @@ equiv: $(ROUTE)/final.v
 .PHONY: equiv equiv-synth
 
 # VIEWS
-# The block's hand-off views from the routed database: abstract, netlists with
-# and without supply pins, pin order, an SDC for each mode, and Liberty with
+# The block's hand-off views from the routed database: the filled GDS,
+# abstract, netlists with and without supply pins, pin order, an SDC for each
+# mode, and Liberty with
 # SPEF at each corner, one corner a session. Each Liberty view joins the delay
 # arcs of the nominal block with the checks of the derated one.
 VIEWS := $(BUILD)/views
@@ -166,7 +167,7 @@ $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/%_nominal.lib $(VIEWS)/%_derated.lib scripts/
 
 VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef .v _pg.v .pins $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(GDS)/$(DESIGN).gds
 .PHONY: views
 
 # The merge must refuse a derated model whose checks read as the nominal
