@@ -562,7 +562,7 @@ test-check-pair-pin-partners:
 # The pair's own grid, with each block's current spread over its M7 supply
 # pins, must stay within the pair's share of the IR drop. The block's power is
 # the figure of its sign-off run.
-PAIR_BLOCK_MW := 96.3
+PAIR_BLOCK_MW := 97.7
 PAIR_IR_PERCENT := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/$(PAIR).limits.toml)
 PAIR_GRID_DROP := $(PAIR_BUILD)/grid_drop
 check-pair-grid-drop: $(PAIR_ROUTE)/final.def

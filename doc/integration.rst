@@ -59,14 +59,14 @@ spine to the latency that the views give at zero input slew:
      - ``core_clk`` least / greatest
      - ``fabric_clk`` least / greatest
    * - SS
-     - 250.1 / 293.6 ps
-     - 177.6 / 189.5 ps
+     - 238.3 / 294.0 ps
+     - 172.4 / 196.8 ps
    * - TT
-     - 190.8 / 222.8 ps
-     - 140.3 / 149.1 ps
+     - 182.8 / 223.7 ps
+     - 136.2 / 158.7 ps
    * - FF
-     - 156.7 / 183.2 ps
-     - 118.7 / 125.6 ps
+     - 152.3 / 188.6 ps
+     - 115.2 / 136.4 ps
 
 The budget in the pin order is the functional SDC's maximum delay outside the
 block, counted from the mean clock arrival at the block's registers. Clock

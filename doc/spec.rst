@@ -350,11 +350,12 @@ Size
 
 The first synthesis at ``LANES = 16`` gave 55,415 cells (55,401 standard
 cells and 14 macros) with 15,424 registers, in 8,966 um2 of standard cells by
-Liberty. Placement, the clock tree and repair bring it to about 69,000 placed
-cells, which is the block's size. This is about 14% under the 80,000 cells
-first estimated, because 16 lanes is the top of the allowed range of 8 to 16
-and no logic is added only to reach a size. The sign-off ceiling of 160,000
-cells is a limit above any 16-lane build, not a target.
+Liberty. The fix for cut spectra brought it to 56,004 cells, and placement,
+the clock tree and repair to 70,225 placed cells, which is the block's size.
+This is about 12% under the 80,000 cells first estimated, because 16 lanes is
+the top of the allowed range of 8 to 16 and no logic is added only to reach a
+size. The sign-off ceiling of 160,000 cells is a limit above any 16-lane
+build, not a target.
 
 Floorplan
 ---------
@@ -581,9 +582,11 @@ down to the blocks' M7 supply pins:
      - 4.3 mA a pin (25 uA/um); 0.74 ohm/um
      - 3.3 mV on the 19 um stub below the first VSS strap
 
-Each block draws 96.3 mW, or 137.6 mA a net. Spread evenly over its pins,
-the worst drop is 4.5 mV (0.64%) on VSS and 1.9 mV (0.27%) on VDD, within
-the pair's share of 1.0%. The M8 straps cross the blocks exactly where the
+Each block drew 96.3 mW in the sign-off run that these figures take, or
+137.6 mA a net. Spread evenly over its pins, the worst drop is 4.5 mV (0.64%)
+on VSS and 1.9 mV (0.27%) on VDD, within the pair's share of 1.0%. The
+released block draws 97.7 mW, which the check reads, and scales the drop by
+1.5%. The M8 straps cross the blocks exactly where the
 block's own drop analysis feeds it. The side strips' rails in the band of
 west and east pins are fed through their M3 straps, 0.378 um wide, and the
 south strip's through its M7 straps and the extra VSS strap.

@@ -148,3 +148,63 @@ after it. Area is standard cells by LEF, macros apart (26,089 um2).
      - 0 router, deck pass
      - not recorded
      - pair_first_signoff
+   * - block with crossing inputs buffered at their pins
+     - a852f65 (RTL of 0347851)
+     - route, views, flat timing
+     - +19.5 (global route)
+     - 0
+     - +10.0 (global route)
+     - none
+     - 0 router
+     - not recorded
+     - flat_timing_views
+   * - pair with edge strips, retimed reset, own grid check
+     - 0680d82
+     - sign-off subsets (pair)
+     - passes (slack subset)
+     - 0
+     - passes
+     - none
+     - 0 router
+     - not recorded
+     - pair_grid_drop
+   * - block with the cut-spectrum fix, outline at RTL freeze
+     - 37cef3d
+     - sign-off subsets (block)
+     - +16.1 (global route), slack passes
+     - 0
+     - +10.0 (global route)
+     - none
+     - 0 router
+     - not recorded
+     - cut_spectra_fix
+   * - pair with balanced taps and per-corner repair
+     - 16848f6
+     - sign-off subsets (pair)
+     - +11.4 (flow, extracted)
+     - 0
+     - +7.0 (flow, extracted, FF)
+     - none
+     - 0 router
+     - not recorded
+     - pair_rebuild
+   * - release, block
+     - 16848f6 (fresh clone)
+     - sign-off, recorded
+     - +29.6
+     - 0
+     - +2.5
+     - none
+     - 0 router, deck pass
+     - 11,506 (placed)
+     - release
+   * - release, pair
+     - 16848f6 (fresh clone)
+     - sign-off, recorded (open on the VDD tool row)
+     - see release
+     - 0
+     - see release
+     - none
+     - 0 router
+     - not recorded
+     - release
