@@ -37,9 +37,11 @@ views (within 0.6 ps), the pair's router check and the pair's grid drop. The
 same clone then ran each level's whole sign-off with ``--record`` and with
 ``--release`` (``runs/release.rst``).
 
-* ``rinjani_pke``: SIGNOFF PASS, 29 checks passed, in both runs.
-* ``rinjani_pke_pair``: SIGNOFF OPEN. Every check passes but the static drop
-  on VDD, which stays on a 'tool:' row.
+* ``rinjani_pke``: SIGNOFF PASS, 29 checks in the recorded run and 30 in the
+  release run.
+* ``rinjani_pke_pair``: 28 checks pass, its record among them. The static
+  drop on VDD stays on a 'tool:' row, and the release run, which allows
+  nothing open, ends SIGNOFF FAIL on it.
 
 Release 1.0 is therefore **not signed off** as a whole.
 
