@@ -23,9 +23,11 @@ PAIR_KINDS = [
     (r"^port_buffer_spec_", "spectrum port buffers"),
     (r"^port_buffer_(ahb_|irq)", "AHB port buffers"),
     (r"^port_buffer_scan_", "scan port buffers"),
+    (r"^port_buffer_(chain_|ts_)", "chain and timestamp port buffers"),
+    (r"^core_clk_tap_", "reset register clock taps"),
     (r"rst|reset", "reset buffers and registers"),
     (r"_clk_spine_", "clock spine"),
-    (r"^hold\d", "hold buffers"),
+    (r"^hold", "hold buffers"),
     (r"^(load_slew|rebuffer|input|output|split|wire)\d", "repair buffers"),
 ]
 
@@ -44,6 +46,8 @@ COLOURS = {
     "spectrum port buffers": 0x1f77b4,
     "AHB port buffers": 0xe377c2,
     "scan port buffers": 0x2ca02c,
+    "chain and timestamp port buffers": 0x17becf,
+    "reset register clock taps": 0xbcbd22,
     "reset buffers and registers": 0x9467bd,
     "hold buffers": 0xff7f0e,
     "repair buffers": 0x8c564b,
