@@ -149,15 +149,15 @@ VIEW_LIBS_tt := $(TYPICAL_LIBS)
 VIEW_LIBS_ff := $(FAST_LIBS)
 export FLOW_RCX_RULES := $(RCX_RULES)
 
-$(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_DEF) flow/views/constraints.tcl constraints/$(DESIGN)_%.sdc
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_DEF) flow/views/setup.tcl flow/views/constraints.tcl constraints/$(DESIGN)_%.sdc
 	mkdir -p $(VIEWS)
 	FLOW_IN=$(VIEW_DEF) FLOW_OUT=$(VIEWS) VIEW_MODE=$* VIEW_MODE_SDC=constraints/$(DESIGN)_$*.sdc VIEW_LIBS='$(SLOW_LIBS)' \
 	  $(call layout,flow/views/constraints.tcl,$(VIEWS)/constraints_$*.log)
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pg.v $(VIEWS)/$(DESIGN).pins &: $(VIEW_DEF) flow/views/abstract.tcl $(VIEWS)/$(DESIGN)_func.sdc
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pg.v $(VIEWS)/$(DESIGN).pins &: $(VIEW_DEF) flow/views/setup.tcl flow/views/abstract.tcl $(VIEWS)/$(DESIGN)_func.sdc
 	mkdir -p $(VIEWS)
 	FLOW_IN=$(VIEW_DEF) FLOW_OUT=$(VIEWS) VIEW_SDC=$(VIEWS)/$(DESIGN)_func.sdc \
 	  $(call layout,flow/views/abstract.tcl,$(VIEWS)/abstract.log)
-$(VIEWS)/%_nominal.lib $(VIEWS)/%_derated.lib $(VIEWS)/$(DESIGN)_%.spef &: $(VIEW_DEF) flow/views/timing.tcl $(FUNC_SDC)
+$(VIEWS)/%_nominal.lib $(VIEWS)/%_derated.lib $(VIEWS)/$(DESIGN)_%.spef &: $(VIEW_DEF) flow/views/setup.tcl flow/views/timing.tcl $(FUNC_SDC)
 	mkdir -p $(VIEWS)
 	FLOW_IN=$(VIEW_DEF) FLOW_OUT=$(VIEWS) VIEW_CORNER=$* VIEW_LIBS='$(VIEW_LIBS_$*)' \
 	  $(call layout,flow/views/timing.tcl,$(VIEWS)/timing_$*.log)

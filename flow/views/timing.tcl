@@ -1,16 +1,4 @@
-set_thread_count $::env(FLOW_THREADS)
-
-# TECHNOLOGY AND ONE CORNER
-# A session holds one corner only. With two loaded, every view got the slow
-# corner's clock-to-output.
-read_lef $::env(FLOW_TECH_LEF)
-foreach lef [concat $::env(FLOW_CELL_LEFS) $::env(FLOW_MACRO_LEFS)] {
-    read_lef $lef
-}
-foreach lib [concat $::env(VIEW_LIBS) $::env(FLOW_MACRO_LIBS)] {
-    read_liberty $lib
-}
-read_def $::env(FLOW_IN)
+source $::env(FLOW_DIR)/views/setup.tcl
 
 # CONSTRAINTS
 # The functional SDC without its driving cells, because the model would
