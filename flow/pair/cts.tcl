@@ -87,12 +87,8 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-with_output_to_variable report { report_clock_latency -include_internal_latency -clocks core_clk }
-if {![regexp {rise -> rise.*?\n\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency} $report -> early late]} {
-    error "no clock latency through the blocks for core_clk"
-}
-set target [expr {($early + $late) / 2}]
-puts [format "cts: blocks' register arrival %.1f to %.1f ps, taps aimed at %.1f ps" $early $late $target]
+set target [blocks_register_arrival]
+puts [format "cts: taps aimed at the blocks' mean register arrival, %.1f ps" $target]
 
 set tap_master [$db findMaster $tap_buffer]
 set spine_master [$db findMaster $spine_buffer]

@@ -80,11 +80,14 @@ proc extract_routes {spef} {
 
 # The blocks' mean register arrival: their clock pins' arrival plus their own
 # insertion, midway between the least and the greatest, with the pair's own
-# registers left out of the window.
+# registers, where clocked, left out of the window.
 proc blocks_register_arrival {} {
-    set own [lmap register [retiming_registers] {
-        get_pins -of_objects [get_nets [[[$register findITerm CLK] getNet] getName]] -filter "direction == input"
-    }]
+    set own {}
+    foreach register [retiming_registers] {
+        set net [[$register findITerm CLK] getNet]
+        if {$net eq "NULL"} continue
+        lappend own {*}[get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+    }
     if {[llength $own]} { set_disable_timing $own }
     with_output_to_variable report { report_clock_latency -include_internal_latency -clocks core_clk }
     if {[llength $own]} { unset_disable_timing $own }
