@@ -21,7 +21,27 @@ global_route -start_incremental
 # (spec_first, once the cut-spectrum fix gave it a gate of its own), so every
 # signal port that meets anything but a buffer gets one beside its pin before
 # the repair here, which must keep it.
-set die [[ord::get_db_block] getDieArea]
+# The centre of a port's pin, and the point half the reach inside the die
+# from it, in dbu.
+proc pin_centre {bterm} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc inside_pin {bterm} {
+    global pin_buffer_reach
+    set die [[ord::get_db_block] getDieArea]
+    lassign [pin_centre $bterm] x y
+    set step [expr {[ord::microns_to_dbu $pin_buffer_reach] / 2}]
+    set distances [list [expr {$x - [$die xMin]}] [expr {[$die xMax] - $x}] [expr {$y - [$die yMin]}] [expr {[$die yMax] - $y}]]
+    switch [lsearch $distances [tcl::mathfunc::min {*}$distances]] {
+        0 { set x [expr {$x + $step}] }
+        1 { set x [expr {$x - $step}] }
+        2 { set y [expr {$y + $step}] }
+        3 { set y [expr {$y - $step}] }
+    }
+    list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+}
+
 set inserted 0
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
@@ -31,19 +51,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
         if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffered 0 }
     }
     if {$buffered} continue
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set step [expr {[ord::microns_to_dbu $pin_buffer_reach] / 2}]
-    set distances [list $pin_x [expr {[$die xMax] - $pin_x}] $pin_y [expr {[$die yMax] - $pin_y}]]
-    switch [lsearch $distances [tcl::mathfunc::min {*}$distances]] {
-        0 { set pin_x [expr {$pin_x + $step}] }
-        1 { set pin_x [expr {$pin_x - $step}] }
-        2 { set pin_y [expr {$pin_y + $step}] }
-        3 { set pin_y [expr {$pin_y - $step}] }
-    }
-    insert_buffer -buffer_cell $pin_buffer -net [get_nets [$net getName]] \
-        -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+    insert_buffer -buffer_cell $pin_buffer -net [get_nets [$net getName]] -location [inside_pin $bterm] \
         -buffer_name port_buffer_$inserted -net_name port_net_$inserted
     set_dont_touch [get_cells port_buffer_$inserted]
     incr inserted
@@ -64,9 +72,7 @@ set inserted 0
 foreach port $crossing_inputs {
     set name [get_full_name $port]
     set bterm [[ord::get_db_block] findBTerm $name]
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [pin_centre $bterm] pin_x pin_y
     set reach [ord::microns_to_dbu $pin_buffer_reach]
     set near 0
     foreach iterm [[$bterm getNet] getITerms] {
@@ -74,9 +80,7 @@ foreach port $crossing_inputs {
         if {abs($x - $pin_x) + abs($y - $pin_y) <= $reach} { set near 1 }
     }
     if {$near} continue
-    set inside [expr {$pin_x - [$die xMin] < [$die xMax] - $pin_x ? 1 : -1}]
-    set x [ord::dbu_to_microns [expr {$pin_x + $inside * $reach / 2}]]
-    insert_buffer -buffer_cell $pin_buffer -net [get_nets $name] -location [list $x [ord::dbu_to_microns $pin_y]] \
+    insert_buffer -buffer_cell $pin_buffer -net [get_nets $name] -location [inside_pin $bterm] \
         -buffer_name crossing_buffer_$inserted -net_name crossing_net_$inserted
     incr inserted
 }
