@@ -6,7 +6,11 @@ with the two-instance pair that proves its abutment, its chain timing and the
 row's reset. Its design, flow and views are at commit 16848f6. The commits
 after it add the run records, the README, these notes, the GDS in ``make
 views`` and the block power that the pair's grid check reads (97.7 mW in
-place of 96.3 mW), and change no RTL, constraint or layout script.
+place of 96.3 mW), and change no RTL or constraint. Three of them move
+repeated code of the view scripts, the pair's clock tree stage and the
+block's route stage into shared procedures. The block's route stage, every
+view and the pair's flow from its clock tree were rebuilt after them, and
+the routed DEFs and the released views came out the same byte for byte.
 
 What it holds
 -------------
