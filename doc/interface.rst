@@ -316,6 +316,36 @@ and a saturated distance sets bit 127 of the word. For ``u = 1024``,
 ``c3 = c2 = 6000000``, ``c1 = -4000000`` and ``c0 = 0``, ``t1 = 9000000``,
 ``t2 = 500000`` and the distance is 250000.
 
+Full-scale pixels
+-----------------
+
+The sensor clips at a raw value of 4095. From release 1.1, bit 127 of the
+word is set when a distance of the word saturated, or when any raw pixel of
+the spectrum equals 4095. Every pixel of every transferred beat of the
+spectrum counts, in all 16 pixel positions, and the raw ``spec_data`` value is
+compared before dark subtraction and gain. A pixel of 4094 does not count.
+In release 1.0 bit 127 is set by a saturated distance alone.
+
+The flag marks the spectrum, not a peak. It has two consequences that the
+system must allow for:
+
+* A clean peak in a clipped spectrum is marked too. In a spectrum with
+  accepted peaks at pixels 81 and 94, where only pixel 94 is 4095, the word
+  has bit 127 set although the distance of peak 0 is clean.
+* A pixel stuck at 4095 marks every word of its point, whether or not an
+  accepted peak's window holds it, and raises ``STATUS.SATURATED`` on every
+  line. Software masks the interrupt (``IRQ_ENABLE`` bit 2) for a sensor with
+  such a defect.
+
+A clipped spectrum with no accepted peak has bit 127 set too, with valid
+flags 0000. A cut spectrum keeps only bit 125 of the status bits, so its bit
+127 is 0 whatever its pixels. A held beat 0 counts for the spectrum that it starts. A
+dropped stray beat counts for no spectrum. ``STATUS.SATURATED`` and ``irq``
+follow bit 127 of each local word as it leaves, as in release 1.0. The ports,
+pins, register map, throughput, the word's latency and the order of words are
+the same in both releases, and so is the ``ID`` register, so software tells
+the releases apart by the chip's own version.
+
 Point word
 ----------
 
@@ -340,7 +370,8 @@ spectra arrived.
    * - 126
      - peak overflow: a qualifying pixel was seen after the fourth acceptance
    * - 127
-     - a distance saturated
+     - saturated: a distance saturated, or a raw pixel of the spectrum is
+       4095 (release 1.1); a distance saturated (release 1.0)
 
 Valid flags are set for peaks 0 to ``N-1``, where ``N`` is the number of
 accepted peaks, so they read 0000, 0001, 0011, 0111 or 1111.
@@ -463,8 +494,8 @@ Unused register bits read 0 and are not stored.
 
 ``STATUS`` bits 2:0 are set by events in the core and seen by the fabric
 within 16 ``fabric_clk`` cycles. ``FRAMING`` is set by a dropped or a cut
-spectrum, ``OVERFLOW`` and ``SATURATED`` by a word that leaves with bit 126 or
-127 set. Writing 1 to a bit clears it from the next cycle, unless an event
+spectrum, ``OVERFLOW`` and ``SATURATED`` by a word of this instance that
+leaves with bit 126 or 127 set. Words passed on from the west set neither. Writing 1 to a bit clears it from the next cycle, unless an event
 sets it in the same cycle, which wins. ``irq`` is high one cycle after any
 ``STATUS`` bit 2:0 is set with its enable, and stays high until the bits or
 enables are cleared.

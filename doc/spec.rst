@@ -607,3 +607,81 @@ setup repair runs in a session with the slow corner alone and its hold repair
 in one with the fast corner alone, so each reads its own corner's clock
 arrival.
 
+
+Release 1.1: full-scale pixel flag
+----------------------------------
+
+Release 1.1 sets bit 127 of the point word for a spectrum with a raw pixel
+at 4095 (*Rinjani-PKE interface*, "Full-scale pixels"). The change is made
+as a functional ECO on the routed database of release 1.0, which stays
+buildable from the same checkout. Its RTL, model and bench changes are
+patches in ``eco/`` that make applies to a copy in ``build/``.
+
+**Logic.** The compare is made in the input stage on the registered beat
+(``beat_data``) whenever ``beat_valid`` is high: 16 twelve-input ANDs, one a
+pixel, and an OR of the 16. The result is kept for each spectrum store slot,
+four registers indexed by ``beat_slot``. Beat 0 loads the slot's flag and
+later beats OR into it. A held beat 0 is counted when it enters, with the
+slot that it starts, and a dropped stray beat never raises ``beat_valid``.
+
+The tracker reads the flag of the evaluated beat's slot with the end record
+and carries it beside ``pending_cut`` and ``end_cut`` (two registers),
+cleared for a cut spectrum. The chain's end record queue gets one more bit an
+entry beside ``end_queue_cut`` (eight registers), and the word assembler sets
+bit 127 from the distance flag or the head entry's pixel flag, unless the
+head is cut. That is 14 registers, with no new crossing and no new clock
+gate.
+
+The 14 registers are cleared by the core reset like every other core
+register. The 192 ``beat_data`` registers lie within 48 um of the southwest
+corner, so the compare and its OR stay local.
+
+A slot's flag is final one edge after its beat 15 enters, at edge ``e + 1``,
+and the end record reads it at ``e + 11``. Only a spectrum that is not cut
+passes its flag on, so the next spectrum's beat 0 enters at ``e + 1`` at the
+earliest. Each later spectrum takes at least 16 edges ("Spectrum input" in
+the interface contract), so the fourth spectrum after this one, which reuses
+the slot, enters at ``e + 49`` and rewrites the flag at ``e + 50`` at the
+earliest, well after the read.
+
+**Clocks and scan.** Each new register takes the clock net of its RTL
+neighbour: the slot flags that of ``beat_valid``, the two tracker bits those
+of ``pending_cut`` and ``end_cut``, and each queue bit that of
+``end_queue_cut`` of its entry. All are on the ungated ``core_clk`` tree, away
+from the west and east port registers and the fabric tree. The leaf nets
+that gain a clock pin are routed again, so their other registers see a few
+picoseconds of change, which the clock tree check on the ECO'd layout
+measures. Repair never buffers a clock net. Each new register is a scan flop
+stitched into its neighbour's core chain, just ahead of the neighbour. The
+flow leaves ``scan_en`` free, so hold repair covers the new scan hops in
+shift as well. The chains grow by the new registers, and the integration
+notes give their lengths for the test patterns.
+
+**ECO stage.** The patched RTL is synthesized with the release's synthesis
+script. A script compares the patched netlist with the released one by
+register name, by simulating every register input, clock gate enable, macro
+input and output port of both netlists from the same random values at the
+registers, ports and macros of each name. Only functional inputs are
+compared, because scan is inserted later. It finds the new registers and
+those whose next state changed, and writes the fan-in cones that feed them,
+down to registers, ports and macros that the released netlist already has.
+The stage stops unless it finds exactly the 14 new registers and the eight
+changed ones (bit 127 of the eight local words). It then works on the routed
+release 1.0 database:
+
+1. every start instance is fixed in place;
+2. the cones and the new registers are added, and each changed register's
+   data pin moves to its new cone; released cells left with no load are
+   removed;
+3. fill is removed, and the new cells are placed in free sites beside the
+   cells that they connect to, with every start cell locked;
+4. only new instances and touched nets may be repaired, for design rules
+   first, then setup at SS and hold at FF;
+5. the wires of the touched nets are removed, and only those nets are routed
+   again, globally and in detail;
+6. the block is filled again and the GDS is written.
+
+Because the database keeps its placement, pins, pin order and outline, the
+LEF and pin order of release 1.1 are rebuilt and must equal the released
+ones. The GDS, Liberty, netlist and SPEF are built again into a folder of
+release 1.1's own, and the pair is timed and signed off again with them.
