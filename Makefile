@@ -104,20 +104,25 @@ flow: route
 GDS := $(BUILD)/gds
 FLOW_HOME ?= /opt/orfs/flow
 CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(GDS)/$(DESIGN).gds: $(ROUTE)/final.def
-	mkdir -p $(GDS)
-	sed 's#<lef-files>.*</lef-files>#$(foreach lef,$(LEFS),<lef-files>$(abspath $(lef))</lef-files>)#' \
-	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(GDS)/asap7.lyt
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(ROUTE)/final.def \
-	  -rd in_files='$(CELL_GDS)' -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(GDS)/asap7.lyt \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(GDS)/gds.log 2>&1 || { tail -20 $(GDS)/gds.log; exit 1; }
+# $(1): GDS folder, $(2): routed DEF
+define gds_rule
+$(1)/$$(DESIGN).gds: $(2)
+	mkdir -p $(1)
+	sed 's#<lef-files>.*</lef-files>#$$(foreach lef,$$(LEFS),<lef-files>$$(abspath $$(lef))</lef-files>)#' \
+	  $$(PLATFORM_DIR)/KLayout/asap7.lyt > $(1)/asap7.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$$(DESIGN) -rd in_def=$(2) \
+	  -rd in_files='$$(CELL_GDS)' -rd seal_file= -rd layer_map= -rd out_file=$$@ -rd tech_file=$(1)/asap7.lyt \
+	  -r $$(FLOW_HOME)/util/def2stream.py > $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; exit 1; }
+endef
+$(eval $(call gds_rule,$(GDS),$(ROUTE)/final.def))
 gds: $(GDS)/$(DESIGN).gds
 .PHONY: gds
 
 # CHECKS
 LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
-check-floorplan: $(PLACE)/place.def
-	python3 scripts/check_floorplan.py --def $< --settings flow/settings.tcl --lef $(LEFS)
+CHECK_FLOORPLAN_DEF ?= $(PLACE)/place.def
+check-floorplan:
+	python3 scripts/check_floorplan.py --def $(CHECK_FLOORPLAN_DEF) --settings flow/settings.tcl --lef $(LEFS)
 
 # The check must fail on settings that break the plan.
 test-check-floorplan: $(PLACE)/place.def
@@ -149,24 +154,29 @@ VIEW_LIBS_tt := $(TYPICAL_LIBS)
 VIEW_LIBS_ff := $(FAST_LIBS)
 export FLOW_RCX_RULES := $(RCX_RULES)
 
-$(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_DEF) flow/views/setup.tcl flow/views/constraints.tcl constraints/$(DESIGN)_%.sdc
-	mkdir -p $(VIEWS)
-	FLOW_IN=$(VIEW_DEF) FLOW_OUT=$(VIEWS) VIEW_MODE=$* VIEW_MODE_SDC=constraints/$(DESIGN)_$*.sdc VIEW_LIBS='$(SLOW_LIBS)' \
-	  $(call layout,flow/views/constraints.tcl,$(VIEWS)/constraints_$*.log)
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pg.v $(VIEWS)/$(DESIGN).pins &: $(VIEW_DEF) flow/views/setup.tcl flow/views/abstract.tcl $(VIEWS)/$(DESIGN)_func.sdc
-	mkdir -p $(VIEWS)
-	FLOW_IN=$(VIEW_DEF) FLOW_OUT=$(VIEWS) VIEW_SDC=$(VIEWS)/$(DESIGN)_func.sdc \
-	  $(call layout,flow/views/abstract.tcl,$(VIEWS)/abstract.log)
-$(VIEWS)/%_nominal.lib $(VIEWS)/%_derated.lib $(VIEWS)/$(DESIGN)_%.spef &: $(VIEW_DEF) flow/views/setup.tcl flow/views/timing.tcl $(FUNC_SDC)
-	mkdir -p $(VIEWS)
-	FLOW_IN=$(VIEW_DEF) FLOW_OUT=$(VIEWS) VIEW_CORNER=$* VIEW_LIBS='$(VIEW_LIBS_$*)' \
-	  $(call layout,flow/views/timing.tcl,$(VIEWS)/timing_$*.log)
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/%_nominal.lib $(VIEWS)/%_derated.lib scripts/merge_view_arcs.py
-	python3 scripts/merge_view_arcs.py --nominal $(VIEWS)/$*_nominal.lib --derated $(VIEWS)/$*_derated.lib --output $@
-.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(corner)_nominal.lib $(VIEWS)/$(corner)_derated.lib)
+# $(1): views folder, $(2): routed DEF
+define view_rules
+$(1)/$$(DESIGN)_%.sdc: $(2) flow/views/setup.tcl flow/views/constraints.tcl constraints/$$(DESIGN)_%.sdc
+	mkdir -p $(1)
+	FLOW_IN=$(2) FLOW_OUT=$(1) VIEW_MODE=$$* VIEW_MODE_SDC=constraints/$$(DESIGN)_$$*.sdc VIEW_LIBS='$$(SLOW_LIBS)' \
+	  $$(call layout,flow/views/constraints.tcl,$(1)/constraints_$$*.log)
+$(1)/$$(DESIGN).lef $(1)/$$(DESIGN).v $(1)/$$(DESIGN)_pg.v $(1)/$$(DESIGN).pins &: $(2) flow/views/setup.tcl flow/views/abstract.tcl $(1)/$$(DESIGN)_func.sdc
+	mkdir -p $(1)
+	FLOW_IN=$(2) FLOW_OUT=$(1) VIEW_SDC=$(1)/$$(DESIGN)_func.sdc \
+	  $$(call layout,flow/views/abstract.tcl,$(1)/abstract.log)
+$(1)/%_nominal.lib $(1)/%_derated.lib $(1)/$$(DESIGN)_%.spef &: $(2) flow/views/setup.tcl flow/views/timing.tcl $$(FUNC_SDC)
+	mkdir -p $(1)
+	FLOW_IN=$(2) FLOW_OUT=$(1) VIEW_CORNER=$$* VIEW_LIBS='$$(VIEW_LIBS_$$*)' \
+	  $$(call layout,flow/views/timing.tcl,$(1)/timing_$$*.log)
+$(1)/$$(DESIGN)_%.lib: $(1)/%_nominal.lib $(1)/%_derated.lib scripts/merge_view_arcs.py
+	python3 scripts/merge_view_arcs.py --nominal $(1)/$$*_nominal.lib --derated $(1)/$$*_derated.lib --output $$@
+.SECONDARY: $$(foreach corner,$$(VIEW_CORNERS),$(1)/$$(corner)_nominal.lib $(1)/$$(corner)_derated.lib)
+endef
+$(eval $(call view_rules,$(VIEWS),$(VIEW_DEF)))
 
-VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef .v _pg.v .pins $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
+view_files = $(addprefix $(1)/$(DESIGN),.lef .v _pg.v .pins $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+VIEW_FILES := $(call view_files,$(VIEWS))
 views: $(VIEW_FILES) $(GDS)/$(DESIGN).gds
 .PHONY: views
 
@@ -198,6 +208,125 @@ $(ECO)/final.def $(ECO)/final.v &: $(ECO)/inputs.sha
 	@grep -E '^eco(_before|_after)?:' $(ECO)/eco.log
 eco: $(ECO)/final.def
 .PHONY: eco
+
+# RELEASE 1.1: ECO 1
+# The full-scale pixel flag, made on the routed release 1.0 block, which
+# stays buildable from the same checkout. The RTL, model and bench changes
+# are patches that apply to a copy of rtl/ and tb/.
+ECO1 := rinjani_pke_eco1
+ECO1_BUILD := build/flow/$(ECO1)
+ECO1_SRC := $(ECO1_BUILD)/src
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_RTL_FILES := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
+
+$(ECO1_SRC)/inputs.sha: FORCE
+	$(call stamp,eco1 sources,$(RTL_FILES) $(sort $(wildcard tb/*)) $(ECO1_PATCHES),,NONE)
+$(ECO1_SRC)/applied: $(ECO1_SRC)/inputs.sha
+	rm -rf $(ECO1_SRC)/rtl $(ECO1_SRC)/tb
+	cp -r rtl tb $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; done
+	touch $@
+eco1-src: $(ECO1_SRC)/applied
+.PHONY: eco1-src
+
+# PATCHED SYNTHESIS
+# The patched RTL with the release's own synthesis script and settings.
+ECO1_SYNTH := $(ECO1_BUILD)/synth
+$(ECO1_SYNTH)/inputs.sha: $(ECO1_SRC)/applied FORCE
+	$(call stamp,eco1 synth,$(ECO1_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/platform.mk,$(TOP) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE),NONE)
+$(ECO1_SYNTH)/synth.v: private RTL_FILES := $(ECO1_RTL_FILES)
+$(ECO1_SYNTH)/synth.v: $(ECO1_SYNTH)/inputs.sha
+	$(call synthesize,$(ECO1_SYNTH))
+eco1-synth: $(ECO1_SYNTH)/synth.v
+.PHONY: eco1-synth
+
+# NETLIST CHANGE
+# The new registers and the registers whose next state changed, with the
+# cones that feed them. The specification counts 14 new registers and eight
+# changed ones, and the stage stops on any other count.
+ECO1_CHANGE := $(ECO1_BUILD)/change
+ECO1_NEW_REGISTERS := 14
+ECO1_CHANGED_SINKS := 8
+$(ECO1_CHANGE)/change.tcl: $(SYNTH)/synth.v $(ECO1_SYNTH)/synth.v scripts/eco_netlist_change.py
+	mkdir -p $(ECO1_CHANGE)
+	python3 scripts/eco_netlist_change.py --released $(SYNTH)/synth.v --patched $(ECO1_SYNTH)/synth.v \
+	  --liberty $(SLOW_LIBS) $(MACRO_LIBS) --expect-new $(ECO1_NEW_REGISTERS) --expect-changed $(ECO1_CHANGED_SINKS) \
+	  --tcl $@ --report $(ECO1_CHANGE)/change.rpt
+eco1-change: $(ECO1_CHANGE)/change.tcl
+.PHONY: eco1-change
+
+# ECO STAGE
+# On the routed release 1.0 database. Its final.def and final.v are the
+# release 1.1 block.
+ECO1_ECO := $(ECO1_BUILD)/eco
+$(ECO1_ECO)/inputs.sha: $(ROUTE)/final.def $(ECO1_CHANGE)/change.tcl FORCE
+	$(call stamp,eco1,$(ROUTE)/final.def $(ECO1_CHANGE)/change.tcl $(FLOW_COMMON) flow/eco1.tcl,$(FLOW_VARIABLES),CLOCK TREE|ROUTING)
+$(ECO1_ECO)/final.def $(ECO1_ECO)/final.v &: $(ECO1_ECO)/inputs.sha
+	ECO_CHANGE=$(ECO1_CHANGE)/change.tcl FLOW_IN=$(ROUTE)/final.def FLOW_OUT=$(ECO1_ECO) \
+	  $(call layout,flow/eco1.tcl,$(ECO1_ECO)/eco1.log)
+	@grep -E '^(eco1|eco1_before|eco1_after):' $(ECO1_ECO)/eco1.log
+eco1: $(ECO1_ECO)/final.def
+.PHONY: eco1
+
+# RELEASE 1.1 VIEWS
+# The ECO'd block's GDS and views in folders of their own. Its LEF and pin
+# order must equal release 1.0's, which the chip keeps; its Liberty views are
+# released under views_1.1/.
+ECO1_GDS := $(ECO1_BUILD)/gds
+ECO1_VIEWS := $(ECO1_BUILD)/views
+$(eval $(call gds_rule,$(ECO1_GDS),$(ECO1_ECO)/final.def))
+$(eval $(call view_rules,$(ECO1_VIEWS),$(ECO1_ECO)/final.def))
+eco1-gds: $(ECO1_GDS)/$(DESIGN).gds
+eco1-views: $(call view_files,$(ECO1_VIEWS)) $(ECO1_GDS)/$(DESIGN).gds
+ECO1_RELEASED_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib)
+eco1-release-views: $(addprefix $(ECO1_VIEWS)/,$(ECO1_RELEASED_VIEWS))
+	mkdir -p views_1.1
+	cp $^ views_1.1/
+.PHONY: eco1-gds eco1-views eco1-release-views
+
+# RELEASE 1.1 CHECKS
+# Each new register must take its neighbour's clock net, which traces to the
+# neighbour's gate or to core_clk, never to the fabric tree, and must not be a
+# net that clocks a west or east port register.
+ECO1_CHECKS := build/checks/eco1
+check-eco1-clock-pins: $(ECO1_ECO)/final.v
+	python3 scripts/check_eco_clock_pins.py --netlist $< --change $(ECO1_CHANGE)/change.rpt
+
+# Two copies of the ECO'd netlist with one new register moved: onto the leaf
+# of a west port register, and onto a fabric leaf.
+ECO1_CLOCK_CASE := u_tracker.end_clipped$$_SDFFE_PP0P_
+test-check-eco1-clock-pins: $(ECO1_ECO)/final.v
+	mkdir -p $(ECO1_CHECKS)/clock_pins
+	python3 tests/cases/check_eco_clock_pins/move_clock.py --netlist $< --instance '$(ECO1_CLOCK_CASE)' \
+	  --clock-of 'u_chain.west_valid$$_SDFF_PP0_' --output $(ECO1_CHECKS)/clock_pins/port_leaf.v
+	! python3 scripts/check_eco_clock_pins.py --netlist $(ECO1_CHECKS)/clock_pins/port_leaf.v \
+	  --change $(ECO1_CHANGE)/change.rpt > $(ECO1_CHECKS)/clock_pins/port_leaf.log
+	grep -q "also clocks a west or east port register" $(ECO1_CHECKS)/clock_pins/port_leaf.log
+	python3 tests/cases/check_eco_clock_pins/move_clock.py --netlist $< --instance '$(ECO1_CLOCK_CASE)' \
+	  --clock-of 'u_regs.access_write$$_SDFFE_PP0P_' --output $(ECO1_CHECKS)/clock_pins/fabric_leaf.v
+	! python3 scripts/check_eco_clock_pins.py --netlist $(ECO1_CHECKS)/clock_pins/fabric_leaf.v \
+	  --change $(ECO1_CHANGE)/change.rpt > $(ECO1_CHECKS)/clock_pins/fabric_leaf.log
+	grep -q "on the fabric tree" $(ECO1_CHECKS)/clock_pins/fabric_leaf.log
+.PHONY: check-eco1-clock-pins test-check-eco1-clock-pins
+
+# The flow check on the ECO stage's own route, and the project's checks on
+# the ECO'd layout, with the reset run on the patched RTL.
+check-eco1-flow: $(ECO1_ECO)/final.def
+	$(MAKE) check-flow CHECK_FLOW_DEF=$(ECO1_ECO)/final.def CHECK_FLOW_ROUTE_LOG=$(ECO1_ECO)/eco1.log \
+	  CHECK_FLOW_NAME=$(ECO1) CHECK_FLOW_OUT=$(ECO1_BUILD)/check_flow
+eco1-checks: $(ECO1_ECO)/final.def
+	$(MAKE) -k check-floorplan check-clock-tree check-vt-mix check-utilization check-scan-shift check-reset-x \
+	  CHECK_LAYOUT=$(ECO1_ECO) CHECK_FLOORPLAN_DEF=$(ECO1_ECO)/final.def CHECKS=$(ECO1_CHECKS) \
+	  RTL_FILES='$(ECO1_RTL_FILES)'
+.PHONY: check-eco1-flow eco1-checks
+
+# The ECO'd netlist against the patched RTL, with the patched synthesis'
+# stages as hints.
+eco1-equiv: private RTL_FILES := $(ECO1_RTL_FILES)
+eco1-equiv: private SYNTH := $(ECO1_SYNTH)
+eco1-equiv: $(ECO1_ECO)/final.v $(ECO1_SYNTH)/synth.v
+	$(call prove,$<,$(ECO1_BUILD)/equiv)
+.PHONY: eco1-equiv
 
 # PROJECT CHECKS
 # Targets of the specification that the sign-off command does not measure.
@@ -339,24 +468,27 @@ test-check-reset-x:
 
 # SIGN-OFF
 # Every level is built from its sources to GDS and judged by the sign-off
-# command, one level at a time, and the project's checks follow. A level
-# joins by adding its name to SIGNOFF_LEVELS and defining
-# signoff-build-NAME, which the pair's section does for its own level.
-# The pattern rule is not phony, since make skips pattern search for phony
-# targets.
+# command, one level at a time, and the project's checks follow: release
+# 1.0's block and pair, then the ECO level and the pair of release 1.1. A
+# level joins by adding its name to SIGNOFF_LEVELS and defining
+# signoff-build-NAME, and SIGNOFF_CONFIG_NAME and SIGNOFF_ARGS_NAME where its
+# configuration is not signoff/NAME.toml alone. The pattern rule is not
+# phony, since make skips pattern search for phony targets.
 SIGNOFF_LEVELS := $(DESIGN)
 signoff-build-$(DESIGN): gds eco views macro-power-views
 .PHONY: signoff-build-$(DESIGN)
 
 # SIGNOFF_FLAGS passes --record or --release to every level's run.
 signoff-level-%: signoff-build-%
-	signoff run signoff/$*.toml $(SIGNOFF_FLAGS)
+	signoff run $(or $(SIGNOFF_CONFIG_$*),signoff/$*.toml) $(SIGNOFF_ARGS_$*) $(SIGNOFF_FLAGS)
 
 signoff:
 	$(MAKE) -k $(addprefix signoff-level-,$(SIGNOFF_LEVELS)) check-floorplan test-check-floorplan checks \
 	  check-flow test-check-flow check-pin-partners test-check-pin-partners \
 	  check-flat-timing test-check-flat-timing check-pair-route test-check-pair-route \
-	  check-pair-pin-partners test-check-pair-pin-partners check-pair-grid-drop test-check-pair-grid-drop
+	  check-pair-pin-partners test-check-pair-pin-partners check-pair-grid-drop test-check-pair-grid-drop \
+	  eco1-checks check-eco1-flow check-eco1-clock-pins test-check-eco1-clock-pins eco1-equiv \
+	  check-eco1-flat-timing check-eco1-pin-partners check-eco1-pair-grid-drop
 .PHONY: signoff
 
 # ALL CHECKS
@@ -373,13 +505,16 @@ checks:
 # constraints, illegal macros, untied supplies, unrouted nets and router
 # violations, unless signoff/pending lists the miss. Slack is judged by the
 # sign-off command's own timing checks.
+CHECK_FLOW_DEF ?= $(ROUTE)/final.def
 CHECK_FLOW_ROUTE_LOG ?= $(ROUTE)/route.log
 CHECK_FLOW_PENDING ?= signoff/pending
-check-flow: $(ROUTE)/final.def
-	FLOW_IN=$(ROUTE)/final.def FLOW_OUT=$(BUILD)/check_flow CHECK_ROUTE_LOG=$(CHECK_FLOW_ROUTE_LOG) \
-	  CHECK_PENDING=$(CHECK_FLOW_PENDING) CHECK_NAME=$(DESIGN) \
-	  $(call layout,scripts/check_flow.tcl,$(BUILD)/check_flow.log)
-	@grep -E "^(FAIL|FLOW CHECK|router|signal|macros)" $(BUILD)/check_flow.log
+CHECK_FLOW_NAME ?= $(DESIGN)
+CHECK_FLOW_OUT ?= $(BUILD)/check_flow
+check-flow: $(CHECK_FLOW_DEF)
+	FLOW_IN=$(CHECK_FLOW_DEF) FLOW_OUT=$(CHECK_FLOW_OUT) CHECK_ROUTE_LOG=$(CHECK_FLOW_ROUTE_LOG) \
+	  CHECK_PENDING=$(CHECK_FLOW_PENDING) CHECK_NAME=$(CHECK_FLOW_NAME) \
+	  $(call layout,scripts/check_flow.tcl,$(CHECK_FLOW_OUT).log)
+	@grep -E "^(FAIL|FLOW CHECK|router|signal|macros)" $(CHECK_FLOW_OUT).log
 .PHONY: check-flow
 
 # PAIR
@@ -421,6 +556,7 @@ pair-synth: $(PAIR_SYNTH)/synth.v
 # The flat view joins the blocks' port nets across the boundary. The two must
 # agree within 5 ps.
 FLAT := $(PAIR_BUILD)/flat
+FLAT_VIEWS := $(VIEWS)
 FLAT_PAIR_NETLIST ?= $(PAIR_SYNTH)/synth.v
 FLAT_TOLERANCE_PS := 5
 FLAT_LIBS_ss := $(SLOW_LIBS)
@@ -428,15 +564,15 @@ FLAT_LIBS_tt := $(TYPICAL_LIBS)
 FLAT_LIBS_ff := $(FAST_LIBS)
 FLAT_SCRIPT_INPUTS := scripts/flat_timing.tcl $(PAIR_FUNC_SDC) $(FLAT_PAIR_NETLIST)
 
-$(FLAT)/flat_%.tsv: $(FLAT_SCRIPT_INPUTS) scripts/flat_view_parasitics.py $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_%.spef
+$(FLAT)/flat_%.tsv: $(FLAT_SCRIPT_INPUTS) scripts/flat_view_parasitics.py $(FLAT_VIEWS)/$(DESIGN).v $(FLAT_VIEWS)/$(DESIGN)_%.spef
 	mkdir -p $(FLAT)
 	FLAT_VIEW=flat FLAT_CORNER=$* FLAT_LIBS='$(FLAT_LIBS_$*)' FLAT_MACRO_LIBS='$(MACRO_LIBS)' \
-	  FLAT_BLOCK_NETLIST=$(VIEWS)/$(DESIGN).v FLAT_BLOCK_SPEF=$(VIEWS)/$(DESIGN)_$*.spef \
+	  FLAT_BLOCK_NETLIST=$(FLAT_VIEWS)/$(DESIGN).v FLAT_BLOCK_SPEF=$(FLAT_VIEWS)/$(DESIGN)_$*.spef \
 	  FLAT_PAIR_NETLIST=$(FLAT_PAIR_NETLIST) FLAT_SDC=$(PAIR_FUNC_SDC) FLAT_OUT=$@ \
 	  $(call layout,scripts/flat_timing.tcl,$(FLAT)/flat_$*.log)
-$(FLAT)/model_%.tsv: $(FLAT_SCRIPT_INPUTS) $(VIEWS)/$(DESIGN)_%.lib
+$(FLAT)/model_%.tsv: $(FLAT_SCRIPT_INPUTS) $(FLAT_VIEWS)/$(DESIGN)_%.lib
 	mkdir -p $(FLAT)
-	FLAT_VIEW=model FLAT_CORNER=$* FLAT_LIBS='$(FLAT_LIBS_$*)' FLAT_BLOCK_LIB=$(VIEWS)/$(DESIGN)_$*.lib \
+	FLAT_VIEW=model FLAT_CORNER=$* FLAT_LIBS='$(FLAT_LIBS_$*)' FLAT_BLOCK_LIB=$(FLAT_VIEWS)/$(DESIGN)_$*.lib \
 	  FLAT_PAIR_NETLIST=$(FLAT_PAIR_NETLIST) FLAT_SDC=$(PAIR_FUNC_SDC) FLAT_OUT=$@ \
 	  $(call layout,scripts/flat_timing.tcl,$(FLAT)/model_$*.log)
 
@@ -449,8 +585,10 @@ test-check-flat-timing:
 .PHONY: check-flat-timing test-check-flat-timing
 
 # PIN PARTNERS
-check-pin-partners: $(VIEWS)/$(DESIGN).lef $(ROUTE)/final.def
-	python3 scripts/check_pin_partners.py --lef $(VIEWS)/$(DESIGN).lef --def $(ROUTE)/final.def
+PIN_PARTNER_LEF := $(VIEWS)/$(DESIGN).lef
+PIN_PARTNER_DEF := $(ROUTE)/final.def
+check-pin-partners: $(PIN_PARTNER_LEF) $(PIN_PARTNER_DEF)
+	python3 scripts/check_pin_partners.py --lef $(PIN_PARTNER_LEF) --def $(PIN_PARTNER_DEF)
 test-check-pin-partners:
 	! python3 scripts/check_pin_partners.py --lef tests/cases/check_pin_partners/bad.lef
 .PHONY: check-pin-partners test-check-pin-partners
@@ -487,14 +625,18 @@ $(PAIR_ROUTE)/final.def: $(PAIR_ROUTE)/route.def $(PAIR_FLOW_COMMON) flow/pair/h
 
 # The block's GDS joins the cells' layouts, so that each instance is streamed
 # from its own routed layout.
+# $(1): GDS folder, $(2): the block's GDS
+define pair_gds_rule
+$(1)/$$(PAIR).gds: $$(PAIR_ROUTE)/final.def $(2)
+	mkdir -p $(1)
+	sed 's#<lef-files>.*</lef-files>#$$(foreach lef,$$(TECH_LEF) $$(CELL_LEFS) $$(BLOCK_LEF),<lef-files>$$(abspath $$(lef))</lef-files>)#' \
+	  $$(PLATFORM_DIR)/KLayout/asap7.lyt > $(1)/asap7.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$$(PAIR) -rd in_def=$$(PAIR_ROUTE)/final.def \
+	  -rd in_files='$$(CELL_GDS) $(2)' -rd seal_file= -rd layer_map= -rd out_file=$$@ -rd tech_file=$(1)/asap7.lyt \
+	  -r $$(FLOW_HOME)/util/def2stream.py > $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; exit 1; }
+endef
 PAIR_GDS := $(PAIR_BUILD)/gds
-$(PAIR_GDS)/$(PAIR).gds: $(PAIR_ROUTE)/final.def $(GDS)/$(DESIGN).gds
-	mkdir -p $(PAIR_GDS)
-	sed 's#<lef-files>.*</lef-files>#$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(BLOCK_LEF),<lef-files>$(abspath $(lef))</lef-files>)#' \
-	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(PAIR_GDS)/asap7.lyt
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(PAIR) -rd in_def=$(PAIR_ROUTE)/final.def \
-	  -rd in_files='$(CELL_GDS) $(GDS)/$(DESIGN).gds' -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(PAIR_GDS)/asap7.lyt \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(PAIR_GDS)/gds.log 2>&1 || { tail -20 $(PAIR_GDS)/gds.log; exit 1; }
+$(eval $(call pair_gds_rule,$(PAIR_GDS),$(GDS)/$(DESIGN).gds))
 
 pair-floorplan: $(PAIR_FLOOR)/floorplan.def
 pair-place: $(PAIR_PLACE)/place.def
@@ -505,9 +647,10 @@ pair-early: $(PAIR_PLACE)/place.def
 	signoff run signoff/$(PAIR).toml --early $< --out build/signoff/$(PAIR).early
 .PHONY: pair-floorplan pair-place pair-cts pair-route pair-gds pair-early
 
-SIGNOFF_LEVELS += $(PAIR)
-signoff-build-$(PAIR): pair-gds
-.PHONY: signoff-build-$(PAIR)
+SIGNOFF_LEVELS += $(PAIR)-1.0
+SIGNOFF_CONFIG_$(PAIR)-1.0 := signoff/$(PAIR).toml
+signoff-build-$(PAIR)-1.0: pair-gds
+.PHONY: signoff-build-$(PAIR)-1.0
 
 # MACRO POWER VIEWS
 # The SRAMs' power for IR analysis is the specification's fixed figure per
@@ -593,6 +736,38 @@ test-check-flow: $(ROUTE)/final.def
 	  $(call layout,scripts/check_flow.tcl,$(BUILD)/check_flow_bad.log)
 	grep "constraint matches nothing: get_ports chain_out_parity" $(BUILD)/check_flow_bad.log
 .PHONY: test-check-flow
+
+# RELEASE 1.1 LEVELS
+# The ECO level, and the pair with the ECO'd block. The pair keeps its
+# layout, since the block's LEF and pin order are unchanged, and is streamed
+# again with the ECO'd block's GDS.
+SIGNOFF_LEVELS += $(ECO1)
+signoff-build-$(ECO1): eco1-src eco1-gds eco1-views macro-power-views
+.PHONY: signoff-build-$(ECO1)
+
+ECO1_PAIR_BUILD := build/flow/$(PAIR)_eco1
+ECO1_PAIR_GDS := $(ECO1_PAIR_BUILD)/gds
+$(eval $(call pair_gds_rule,$(ECO1_PAIR_GDS),$(ECO1_GDS)/$(DESIGN).gds))
+eco1-pair-gds: $(ECO1_PAIR_GDS)/$(PAIR).gds
+.PHONY: eco1-pair-gds
+
+SIGNOFF_LEVELS += $(PAIR)-1.1
+SIGNOFF_CONFIG_$(PAIR)-1.1 := signoff/$(PAIR).toml
+SIGNOFF_ARGS_$(PAIR)-1.1 := -D release=1.1 -D design=designs/$(PAIR)_eco1.json -D block_views=views_1.1 \
+  -D block_build=$(ECO1_BUILD) -D block_report=build/signoff/$(ECO1)/report.json \
+  -D pair_gds=$(ECO1_PAIR_GDS)/$(PAIR).gds
+signoff-build-$(PAIR)-1.1: eco1-src eco1-pair-gds
+.PHONY: signoff-build-$(PAIR)-1.1
+
+# The pair's checks with the ECO'd block's views and power.
+ECO1_BLOCK_MW := 97.7
+check-eco1-flat-timing: $(call view_files,$(ECO1_VIEWS))
+	$(MAKE) check-flat-timing FLAT_VIEWS=$(ECO1_VIEWS) FLAT=$(ECO1_PAIR_BUILD)/flat
+check-eco1-pin-partners: $(ECO1_VIEWS)/$(DESIGN).lef $(ECO1_ECO)/final.def
+	$(MAKE) check-pin-partners PIN_PARTNER_LEF=$(ECO1_VIEWS)/$(DESIGN).lef PIN_PARTNER_DEF=$(ECO1_ECO)/final.def
+check-eco1-pair-grid-drop: $(PAIR_ROUTE)/final.def
+	$(MAKE) check-pair-grid-drop PAIR_BLOCK_MW=$(ECO1_BLOCK_MW)
+.PHONY: check-eco1-flat-timing check-eco1-pin-partners check-eco1-pair-grid-drop
 
 # PICTURES
 # The README's pictures show cells by unit and macros by name, without fill,

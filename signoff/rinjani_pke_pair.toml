@@ -1,18 +1,33 @@
 include = "signoff/rinjani_pke_pair.limits.toml"
-design = "design.json"
+name = "rinjani_pke_pair-$release"
+design = "$design"
 
 # The specification plans each instance at about 80,000 cells, and the pair
 # holds two.
 cells = 160000
 
+# RELEASES
+# Each release of the block has its own pair run, record and report. Release
+# 1.1 keeps the pair's layout, which its unchanged LEF and pin order allow,
+# and takes the ECO'd block's GDS, Liberty, RTL and sign-off report:
+#   -D release=1.1 -D design=designs/rinjani_pke_pair_eco1.json
+#   -D block_views=views_1.1 -D block_build=build/flow/rinjani_pke_eco1
+#   -D block_report=build/signoff/rinjani_pke_eco1/report.json
+#   -D pair_gds=build/flow/rinjani_pke_pair_eco1/gds/rinjani_pke_pair.gds
 # A rebuild in another folder is judged with -D pair_build=FOLDER.
 [vars]
+release = "1.0"
+design = "design.json"
+block_views = "views"
+block_build = "build/flow/rinjani_pke"
+block_report = "build/signoff/rinjani_pke/report.json"
 pair_build = "build/flow/rinjani_pke_pair"
+pair_gds = "build/flow/rinjani_pke_pair/gds/rinjani_pke_pair.gds"
 
 [files]
 synth = "$pair_build/synth/synth.v"
 def = "$pair_build/route/final.def"
-gds = "$pair_build/gds/rinjani_pke_pair.gds"
+gds = "$pair_gds"
 
 [[mode]]
 name = "func"
@@ -26,8 +41,9 @@ sdc = ["constraints/rinjani_pke_pair_shift.sdc"]
 [[macro]]
 name = "rinjani_pke"
 lef = "views/rinjani_pke.lef"
-gds = "build/flow/rinjani_pke/gds/rinjani_pke.gds"
-lib = { slow = "views/rinjani_pke_ss.lib", typical = "views/rinjani_pke_tt.lib", fast = "views/rinjani_pke_ff.lib" }
+gds = "$block_build/gds/rinjani_pke.gds"
+lib = { slow = "$block_views/rinjani_pke_ss.lib", typical = "$block_views/rinjani_pke_tt.lib", fast = "$block_views/rinjani_pke_ff.lib" }
+report = "$block_report"
 
 # MEMORIES INSIDE THE BLOCK
 [[macro]]
