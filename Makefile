@@ -255,6 +255,16 @@ $(ECO1_CHANGE)/change.tcl: $(SYNTH)/synth.v $(ECO1_SYNTH)/synth.v scripts/eco_ne
 eco1-change: $(ECO1_CHANGE)/change.tcl
 .PHONY: eco1-change
 
+# The derivation must stop when the count differs from the specification's,
+# here on the released netlist against itself.
+test-eco1-change: $(SYNTH)/synth.v
+	mkdir -p $(ECO1_CHANGE)/case
+	! python3 scripts/eco_netlist_change.py --released $(SYNTH)/synth.v --patched $(SYNTH)/synth.v \
+	  --liberty $(SLOW_LIBS) $(MACRO_LIBS) --expect-new $(ECO1_NEW_REGISTERS) --expect-changed $(ECO1_CHANGED_SINKS) \
+	  --tcl $(ECO1_CHANGE)/case/change.tcl --report $(ECO1_CHANGE)/case/change.rpt 2> $(ECO1_CHANGE)/case/stderr.log
+	grep -q "^0 new registers, expected $(ECO1_NEW_REGISTERS)" $(ECO1_CHANGE)/case/stderr.log
+.PHONY: test-eco1-change
+
 # ECO STAGE
 # On the routed release 1.0 database. Its final.def and final.v are the
 # release 1.1 block.
@@ -678,6 +688,8 @@ ci: macro-power-views
 	$(CI_SIGNOFF) signoff/$(DESIGN).toml --early $(PLACE)/place.def --out build/signoff/ci_early
 	$(CI_SIGNOFF) signoff/$(DESIGN).toml --only slack,electrical,sdc,constrained,exceptions --out build/signoff/ci_timing
 	$(MAKE) equiv
+	$(MAKE) eco1 check-eco1-flow test-eco1-change
+	$(CI_SIGNOFF) signoff/$(ECO1).toml --only lock,design,bench --out build/signoff/ci_eco1_function
 	$(MAKE) views check-pin-partners test-check-pin-partners
 	$(MAKE) pair-early pair-route check-pair-route test-check-pair-route check-pair-pin-partners test-check-pair-pin-partners \
 	  check-pair-grid-drop test-check-pair-grid-drop
@@ -779,6 +791,12 @@ picture: $(ROUTE)/final.def
 	python3 scripts/layout_picture.py --level block --def $< --lef $(PICTURE_LEFS) $(MACRO_LEFS) \
 	  --png runs/layout.png > $(PICTURES)/layout.log
 .PHONY: picture
+
+eco1-picture: $(ECO1_ECO)/final.def
+	mkdir -p $(PICTURES)
+	python3 scripts/layout_picture.py --level block --def $< --lef $(PICTURE_LEFS) $(MACRO_LEFS) \
+	  --mark-new $(ROUTE)/final.def --png runs/eco1_layout.png > $(PICTURES)/eco1_layout.log
+.PHONY: eco1-picture
 
 PAIR_PICTURE_DEF ?= $(PAIR_ROUTE)/final.def
 pair-picture: $(PAIR_PICTURE_DEF)

@@ -633,8 +633,10 @@ head is cut. That is 14 registers, with no new crossing and no new clock
 gate.
 
 The 14 registers are cleared by the core reset like every other core
-register. The 192 ``beat_data`` registers lie within 48 um of the southwest
-corner, so the compare and its OR stay local.
+register. The 192 ``beat_data`` registers lie along the south edge beside
+their lanes' pins, between 53 and 272 um from the west edge, so the OR of 16
+spans about 220 um. That is about 180 ps of buffered wire at SS, well inside
+one cycle, and the compare needs no register stage of its own.
 
 A slot's flag is final one edge after its beat 15 enters, at edge ``e + 1``,
 and the end record reads it at ``e + 11``. Only a spectrum that is not cut

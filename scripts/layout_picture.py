@@ -54,6 +54,7 @@ COLOURS = {
     "clock spine": 0xd62728,
     "clock tree": 0x202020,
     "other": 0x8c8c8c,
+    "ECO cells": 0x000000,
 }
 
 CLOCK_TREE = re.compile(r"^(clkbuf_|clkload\d|sram_clock_buffer_)")
@@ -305,6 +306,11 @@ def draw(args):
     sizes, classes, directions = read_lefs(args.lef)
     die, dbu, components, nets = read_def(args.def_file, args.wires)
     groups, blocks = group_cells(args.level, components, nets, classes, directions)
+    marked = set()
+    if args.mark_new:
+        _, _, start, _ = read_def(args.mark_new, False)
+        known = {component.name for component in start}
+        marked = {name for name in groups if name not in known}
 
     layout = db.Layout()
     layout.dbu = 1.0 / dbu
@@ -321,6 +327,9 @@ def draw(args):
     by_name = {component.name: component for component in components}
     for name, group in groups.items():
         shapes(group).insert(grown(footprint(by_name[name], sizes, dbu), minimum))
+    marked_size = round(args.mark_pixels * pixel)
+    for name in marked:
+        shapes("ECO cells").insert(grown(footprint(by_name[name], sizes, dbu), marked_size))
 
     if args.wires:
         for net in nets:
@@ -338,6 +347,8 @@ def draw(args):
 
     # Legend
     counts = collections.Counter(groups.values())
+    if marked:
+        counts["ECO cells"] = len(marked)
     legend = [group for group in COLOURS if group in counts]
     height = round(15 * pixel)
     gap = round(8 * pixel)
@@ -398,6 +409,8 @@ def main():
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--min-cell-pixels", type=float, default=0)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--mark-new", metavar="START_DEF", help="mark the cells that this DEF does not hold")
+    parser.add_argument("--mark-pixels", type=float, default=5)
     draw(parser.parse_args())
 
 
