@@ -330,7 +330,7 @@ The flag marks the spectrum, not a peak. It has two consequences that the
 system must allow for:
 
 * A clean peak in a clipped spectrum is marked too. In a spectrum with
-  accepted peaks at pixels 81 and 94, where only pixel 94 is 4095, the word
+  accepted peaks at pixels 81 and 110, where only pixel 110 is 4095, the word
   has bit 127 set although the distance of peak 0 is clean.
 * A pixel stuck at 4095 marks every word of its point, whether or not an
   accepted peak's window holds it, and raises ``STATUS.SATURATED`` on every
