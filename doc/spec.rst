@@ -679,8 +679,8 @@ release 1.0 database:
    cells that they connect to, with every start cell locked;
 4. only new instances and touched nets may be repaired, for design rules
    first, then setup at SS and hold at FF;
-5. the wires of the touched nets are removed, and only those nets are routed
-   again, globally and in detail;
+5. the wires of the touched nets, those that gained or lost a pin, are
+   removed, and only those nets are routed again, globally and in detail;
 6. the block is filled again and the GDS is written.
 
 Because the database keeps its placement, pins, pin order and outline, the

@@ -84,7 +84,6 @@ foreach entry $eco_cells {
 # Each is the scan twin of the synthesized flop, clocked from the clock net
 # of its released neighbour and stitched into the neighbour's chain just
 # ahead of it.
-set touched_insts {}
 foreach entry $eco_registers {
     lassign $entry name master neighbour_name connections
     set twin [scan_twin $master]
@@ -102,13 +101,13 @@ foreach entry $eco_registers {
     $scan_in disconnect
     $scan_in connect [[$inst findITerm QN] getNet]
     lappend added $inst
-    lappend touched_insts $neighbour
     puts "eco1: [$inst getName] on [[[$inst findITerm CLK] getNet] getName] before [$neighbour getName]"
 }
 
 # CHANGED REGISTERS
 # The data pin moves to its new cone. Released cells left with no load are
-# removed, back from the old data net.
+# removed, back from the old data net. Released nets that lost a pin are kept
+# to be routed again.
 proc load_count {net} {
     set count [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
@@ -125,8 +124,8 @@ foreach entry $eco_moves {
     $iterm disconnect
     $iterm connect [change_net $reference]
     lappend dead [$old getName]
-    lappend touched_insts [$iterm getInst]
 }
+set lost $dead
 while {[llength $dead]} {
     set net [$block findNet [lindex $dead 0]]
     set dead [lrange $dead 1 end]
@@ -138,7 +137,10 @@ while {[llength $dead]} {
     if {$driver eq "" || [dict exists $start [$driver getName]] == 0} continue
     if {[[$driver getMaster] isSequential] || [[$driver getMaster] getType] ne "CORE"} continue
     foreach input [$driver getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend dead [[$input getNet] getName] }
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend dead [[$input getNet] getName]
+            lappend lost [[$input getNet] getName]
+        }
     }
     lappend removed [$driver getName]
     odb::dbInst_destroy $driver
@@ -194,11 +196,15 @@ check_placement
 # Only new cells may change, and buffers go only on nets that the change
 # touched. Every other released cell and net is left alone.
 set touched_nets {}
-foreach inst [concat $added $touched_insts] {
+foreach inst $added {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched_nets [$net getName] $net }
     }
+}
+foreach name $lost {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set touched_nets $name $net }
 }
 foreach inst [$block getInsts] {
     if {[dict exists $start [$inst getName]]} { $inst setDoNotTouch 1 }
@@ -231,7 +237,7 @@ foreach inst [$block getInsts] {
         set changed 0
         if {$master ne [[$inst getMaster] getName]} { dict incr counts resized; set changed 1 }
         if {$x != $now_x || $y != $now_y} { dict incr counts moved; set changed 1 }
-        if {!$changed && [lsearch -exact $touched_insts $inst] < 0} continue
+        if {!$changed} continue
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -271,3 +277,17 @@ read_spef -corner slow $spef
 read_spef -corner fast $spef
 report_stage eco1_after
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_OUT)/eco1_after_electrical.rpt
+
+# NEW AND CHANGED REGISTERS
+set endpoints {}
+foreach entry [concat $eco_registers $eco_moves] {
+    set inst [find_inst [lindex $entry 0]]
+    lappend endpoints [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input && name == D"]
+}
+set file $::env(FLOW_OUT)/eco1_registers.rpt
+report_checks -path_delay max -scenes slow -to $endpoints -group_path_count 22 -format end > $file
+report_checks -path_delay min -scenes fast -to $endpoints -group_path_count 22 -format end >> $file
+report_checks -path_delay max -scenes slow -to $endpoints >> $file
+puts [format "eco1_registers: setup WNS %.1f ps, hold WNS %.1f ps at the 22 new and changed registers" \
+    [get_property [lindex [find_timing_paths -path_delay max -to $endpoints] 0] slack] \
+    [get_property [lindex [find_timing_paths -path_delay min -to $endpoints] 0] slack]]
