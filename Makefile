@@ -274,7 +274,7 @@ $(ECO1_ECO)/inputs.sha: $(ROUTE)/final.def $(ECO1_CHANGE)/change.tcl FORCE
 $(ECO1_ECO)/final.def $(ECO1_ECO)/final.v &: $(ECO1_ECO)/inputs.sha
 	ECO_CHANGE=$(ECO1_CHANGE)/change.tcl FLOW_IN=$(ROUTE)/final.def FLOW_OUT=$(ECO1_ECO) \
 	  $(call layout,flow/eco1.tcl,$(ECO1_ECO)/eco1.log)
-	@grep -E '^(eco1|eco1_before|eco1_after):' $(ECO1_ECO)/eco1.log
+	@grep -E '^(eco1|eco1_before|eco1_after|eco1_registers):' $(ECO1_ECO)/eco1.log
 eco1: $(ECO1_ECO)/final.def
 .PHONY: eco1
 
@@ -677,8 +677,10 @@ macro-power-views: $(MACRO_POWER_LIBS)
 # CI
 # The test command. The function checks run on the RTL; the block is built at
 # full size through detailed routing and held to the flow, floorplan and
-# timing checks; both levels get the early sign-off; the routed netlist is
-# proved equal to the RTL. A miss passes only where signoff/pending lists it.
+# timing checks; every level gets the early sign-off; the routed netlist is
+# proved equal to the RTL. ECO 1 is made on the routed block and held to its
+# flow check, and its level's function checks run on the patched RTL. A miss
+# passes only where signoff/pending lists it.
 CI_SIGNOFF := signoff run -j $(THREADS)
 ci: macro-power-views
 	$(CI_SIGNOFF) signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
@@ -690,6 +692,7 @@ ci: macro-power-views
 	$(MAKE) equiv
 	$(MAKE) eco1 check-eco1-flow test-eco1-change
 	$(CI_SIGNOFF) signoff/$(ECO1).toml --only lock,design,bench --out build/signoff/ci_eco1_function
+	$(CI_SIGNOFF) signoff/$(ECO1).toml --early $(ECO1_ECO)/final.def --out build/signoff/ci_eco1_early
 	$(MAKE) views check-pin-partners test-check-pin-partners
 	$(MAKE) pair-early pair-route check-pair-route test-check-pair-route check-pair-pin-partners test-check-pair-pin-partners \
 	  check-pair-grid-drop test-check-pair-grid-drop

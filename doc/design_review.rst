@@ -283,3 +283,130 @@ Third review
        shortfall from 80,000 is given with its cause.
      - reading only
 
+
+Release 1.1 (ECO 1)
+-------------------
+
+The ECO plan was reviewed before its RTL was written, against the
+requirements, the plan's ECO section, the released contract and the RTL that
+carries the status bits (E1 to E5). The changed contract and the ECO plan
+were then read once more, by a reader with no part in the change, who worked
+cut spectra, held beats, stalls, resets and slot reuse through them (V1 to
+V8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A new register on the nearest clock leaf lands on another gate's
+       branch (the end queue bit of entry 3 beside the gate of local word 5)
+       or on the fabric tree.
+     - medium
+     - Each new register takes its RTL neighbour's clock net, and a script
+       traces each new clock pin back to its gate or ``core_clk``.
+     - ``make check-eco1-clock-pins`` with two must-fail copies (a west port
+       register's leaf, a fabric leaf); ECO level ``equiv``; clock tree check
+       on the ECO'd layout
+   * - E2
+     - A pixel stuck at 4095 marks every word of its point, and a clean peak
+       in a clipped spectrum is marked too.
+     - medium
+     - The rule stays per spectrum, and the contract states both
+       consequences and the interrupt mask.
+     - bench ``saturation``: a pixel at 4095 outside every accepted window
+       (bit set), a pixel at 4094 (bit clear)
+   * - E3
+     - With only RTL and constraints frozen, a changed flow setting rebuilds
+       another 1.0 block and the frozen check still passes; the 1.0 ``eco``
+       stage removes fill, repairs everything and moves start cells.
+     - high
+     - The block's flow scripts, synthesis script and design description
+       are locked; ECO 1 has its own script, target and build folder.
+     - ``--only lock`` in CI; ECO level ``frozen`` (placement, pins, pin
+       order, outline); the 1.0 block's ``rebuilt`` views
+   * - E4
+     - One pair configuration cannot judge both releases: run as it is it
+       judges 1.0, and edited it no longer does.
+     - medium
+     - The pair configuration takes the release, block views, GDS, report
+       and design description as variables; each release has its own run
+       and record.
+     - whole runs of ``rinjani_pke_pair-1.0`` and ``rinjani_pke_pair-1.1``
+   * - E5
+     - The project's own checks still read the 1.0 route and RTL, so a new
+       flop on the wrong chain passes.
+     - medium
+     - Every own check runs on the ECO'd netlist, DEF and views as well.
+     - ``make eco1-checks``, ``check-eco1-flow``,
+       ``check-eco1-flat-timing``, ``check-eco1-pin-partners`` in
+       ``make signoff``
+   * - V1
+     - The new clock pins join existing leaf nets, which are routed again,
+       so the other registers on them move, and repair could buffer a clock.
+     - medium
+     - Clock nets stay do-not-touch during repair; the shift of the rerouted
+       leaves is measured.
+     - clock tree check on the ECO'd layout (insertion 321.9 ps, skew
+       29.8 ps, port registers 7.8 ps at SS)
+   * - V2
+     - A comparison of the two syntheses that takes in scan or maps cones
+       differently marks far more registers than the change.
+     - medium
+     - Only functional inputs are compared, by simulation from named
+       starts, and the stage stops unless it finds exactly 14 new and 8
+       changed registers.
+     - ``make test-eco1-change`` (must fail); ``make eco1-equiv``
+   * - V3
+     - Eight clipped local words leaving back to back pulse the saturated
+       event eight cycles in a row, and toggles could cancel in the crossing.
+     - medium
+     - None needed: the core side collects events and toggles at most once
+       in eight cycles, as in release 1.0.
+     - bench ``saturation``: the chain stalled, then released with clipped
+       words queued, ``STATUS.SATURATED`` read back
+   * - V4
+     - New scan hops get no hold repair in shift, and the chains grow.
+     - low
+     - The flow leaves ``scan_en`` free, so hold repair covers the hops;
+       the new chain lengths are in the integration notes.
+     - scan shift on the ECO'd layout; ECO level ``slack`` in both modes
+   * - V5
+     - The plan's proof that a slot is not rewritten before its end record
+       reads it counted from beat 0, which a long stall breaks.
+     - low
+     - The proof counts from beat 15: the earliest rewrite is 50 edges
+       after it, the read 11.
+     - bench ``saturation``: a long stall before beat 15, then early cut
+       spectra
+   * - V6
+     - The plan did not say that the new registers are reset.
+     - low
+     - Stated: the core reset clears all 14.
+     - ``make eco1-checks`` (unknowns after reset on the patched RTL);
+       bench ``saturation`` around a core reset
+   * - V7
+     - The hand-off list for release 1.1 did not say what the chip takes
+       again, and the pair's checks read 1.0's views and power.
+     - low
+     - The integration notes list the views taken again and kept; the
+       ECO'd LEF is rebuilt and compared; the pair's flat timing reads the
+       1.1 views.
+     - ECO level ``rebuilt``; ``check-eco1-flat-timing``
+   * - V8
+     - The OR of 16 gathers the beat registers from across the south edge in
+       one cycle, with placement frozen.
+     - low
+     - The beat registers span 53 to 272 um; the path was timed after the
+       ECO.
+     - ECO stage report: +87.7 ps at SS on the slot flags
+
+The reader also found three gaps in the contract, now closed: only local
+words set ``STATUS.SATURATED`` and ``OVERFLOW``, the ``ID`` register is the
+same in both releases, and a clipped spectrum with no accepted peak has bit
+127 set with valid flags 0000.

@@ -205,3 +205,57 @@ Full scan has 16 chains. Chains 0 to 14 hold the core flops and shift on
 ``core_clk``; chain 15 holds the fabric flops and shifts on ``fabric_clk``.
 ``scan_en`` is high during shift and low otherwise, at 200 MHz in the shift
 mode. Every clock gate opens while ``scan_en`` is high.
+
+Release 1.1
+-----------
+
+Release 1.1 changes bit 127 of the point word, which now also marks a
+spectrum with a raw pixel at 4095 (*Rinjani-PKE interface*, Full-scale
+pixels). It was made as an ECO on the routed release 1.0 block, so no cell of
+release 1.0 moved and its outline, pins and pin order are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.1
+   * - LEF, pin order
+     - kept: ``views/rinjani_pke.lef`` and ``views/rinjani_pke.pins`` are
+       rebuilt from the ECO'd block and equal release 1.0's byte for byte
+   * - GDS
+     - taken again (``make eco1-gds``)
+   * - Liberty at SS, TT and FF
+     - taken again (``views_1.1/``); the port arcs move by under a
+       picosecond, and the flat timing of a pair agrees with them within
+       0.6 ps
+   * - netlist, SPEF, SDC
+     - taken again (``make eco1-views``); the SDC is the same
+   * - RTL model
+     - the patched RTL, from ``make eco1-src``
+
+The row's abutment, clock spine, reset retiming, grid and AHB map are
+unchanged. The 14 new registers are scan flops on the core chains, so the
+test patterns must be generated again for these chain lengths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - release 1.0
+     - release 1.1
+   * - 7
+     - 1,001
+     - 1,002
+   * - 9
+     - 1,001
+     - 1,005
+   * - 10
+     - 1,000
+     - 1,009
+   * - every other
+     - unchanged
+     - unchanged
+
+Software that masks ``IRQ_ENABLE`` bit 2 for a sensor with a pixel stuck at
+4095 needs no other change. The ``ID`` register reads the same in both
+releases.

@@ -208,3 +208,43 @@ after it. Area is standard cells by LEF, macros apart (26,089 um2).
      - 0 router
      - not recorded
      - release
+   * - ECO 1, first run
+     - abbbc45
+     - ECO stage, stopped in the sweep
+     - not reached
+     - 
+     - not reached
+     - 
+     - not reached
+     - 
+     - eco1
+   * - ECO 1, new cells started at the mean of all their nets
+     - abbbc45
+     - ECO stage, routed
+     - +26.5 (flow, extracted)
+     - 0
+     - -0.4 (flow, extracted, FF; a released SI path)
+     - none
+     - 0 router
+     - 185 cells added
+     - eco1
+   * - ECO 1, new cells started at their signal nets
+     - abbbc45
+     - sign-off subsets (ECO level)
+     - +29.8
+     - 0
+     - +0.9
+     - none
+     - 0 router
+     - 11,528 (placed)
+     - eco1
+   * - ECO 1, only nets that gained or lost a pin routed again
+     - 427cf54
+     - sign-off subsets (ECO level); pair slack with its views
+     - +29.2 (pair +6.5)
+     - 0
+     - +1.7 (pair +10.3)
+     - none
+     - 0 router
+     - 181 cells added
+     - eco1
