@@ -20,10 +20,15 @@ Levels
      - contents
    * - ``rinjani_pke``
      - the hardened block, the product
+   * - ``rinjani_pke_eco1``
+     - release 1.1 of the block, the full-scale pixel flag made as an ECO on
+       the routed release 1.0 block ("Release 1.1: full-scale pixel flag")
    * - ``rinjani_pke_pair``
      - two instances abutted west to east with strips of chip clock spine,
        reset retiming and port buffers around them, used to prove the
-       abutment, the chain timing and the row's reset
+       abutment, the chain timing and the row's reset; signed off once for
+       each release of the block (``rinjani_pke_pair-1.0`` and
+       ``rinjani_pke_pair-1.1``)
 
 Data path
 ---------
@@ -682,6 +687,15 @@ release 1.0 database:
 5. the wires of the touched nets, those that gained or lost a pin, are
    removed, and only those nets are routed again, globally and in detail;
 6. the block is filled again and the GDS is written.
+
+**Size of the change.** Synthesis of the patched RTL, compared with the
+released netlist, gives 152 cone cells and 14 registers that the released
+block lacks, 166 cells driving 166 new nets. Repair may buffer each new net
+once, for slew, capacitance or hold, so the ECO level's goals cap
+``cells_added`` at 332, twice the synthesized logic, and ``cells_moved`` at
+0. A released cell left without load is removed and named under the frozen
+check's exceptions. There is one, the gate that gave bit 127 from the
+distance flag alone.
 
 Because the database keeps its placement, pins, pin order and outline, the
 LEF and pin order of release 1.1 are rebuilt and must equal the released
