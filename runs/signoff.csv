@@ -19,20 +19,3 @@ rinjani_pke,spectrum_rate_ratio,1
 rinjani_pke,synth_cells,56157
 rinjani_pke,timed_endpoints,67708
 rinjani_pke,wire_length_um,883039
-rinjani_pke_pair,bench_lanes,16
-rinjani_pke_pair,bench_workload_cycles,1024
-rinjani_pke_pair,bench_workload_end_ns,20396.4
-rinjani_pke_pair,bench_workload_spectra,128
-rinjani_pke_pair,bench_workload_start_ns,19638.4
-rinjani_pke_pair,cell_area_um2,92.9183
-rinjani_pke_pair,core_area_um2,143206
-rinjani_pke_pair,die_area_um2,143206
-rinjani_pke_pair,excepted_endpoints,0
-rinjani_pke_pair,exceptions,2
-rinjani_pke_pair,hold_slack_ns,0.010299
-rinjani_pke_pair,period_ns,0.7407
-rinjani_pke_pair,power_mw,196.13
-rinjani_pke_pair,setup_slack_ns,0.006732
-rinjani_pke_pair,synth_cells,8
-rinjani_pke_pair,timed_endpoints,2270
-rinjani_pke_pair,wire_length_um,16201.5
