@@ -337,9 +337,9 @@ system must allow for:
   line. Software masks the interrupt (``IRQ_ENABLE`` bit 2) for a sensor with
   such a defect.
 
-A clipped spectrum with no accepted peak has bit 127 set too, with valid
-flags 0000. A cut spectrum keeps only bit 125 of the status bits, so its bit
-127 is 0 whatever its pixels. A held beat 0 counts for the spectrum that it starts. A
+A clipped spectrum with no accepted peak has bit 127 set too, with valid flags
+0000. A cut spectrum keeps only bit 125 of the status bits, so its bit 127 is
+0 whatever its pixels. A held beat 0 counts for the spectrum that it starts. A
 dropped stray beat counts for no spectrum. ``STATUS.SATURATED`` and ``irq``
 follow bit 127 of each local word as it leaves, as in release 1.0. The ports,
 pins, register map, throughput, the word's latency and the order of words are
