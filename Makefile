@@ -496,9 +496,9 @@ signoff:
 	$(MAKE) -k $(addprefix signoff-level-,$(SIGNOFF_LEVELS)) check-floorplan test-check-floorplan checks \
 	  check-flow test-check-flow check-pin-partners test-check-pin-partners \
 	  check-flat-timing test-check-flat-timing check-pair-route test-check-pair-route \
-	  check-pair-pin-partners test-check-pair-pin-partners \
+	  check-pair-pin-partners test-check-pair-pin-partners check-pair-grid-drop test-check-pair-grid-drop \
 	  eco1-checks check-eco1-flow check-eco1-clock-pins test-check-eco1-clock-pins eco1-equiv \
-	  check-eco1-flat-timing check-eco1-pin-partners
+	  check-eco1-flat-timing check-eco1-pin-partners check-eco1-pair-grid-drop
 .PHONY: signoff
 
 # ALL CHECKS
@@ -694,7 +694,8 @@ ci: macro-power-views
 	$(CI_SIGNOFF) signoff/$(ECO1).toml --only lock,design,bench --out build/signoff/ci_eco1_function
 	$(CI_SIGNOFF) signoff/$(ECO1).toml --early $(ECO1_ECO)/final.def --out build/signoff/ci_eco1_early
 	$(MAKE) views check-pin-partners test-check-pin-partners
-	$(MAKE) pair-early pair-route check-pair-route test-check-pair-route check-pair-pin-partners test-check-pair-pin-partners
+	$(MAKE) pair-early pair-route check-pair-route test-check-pair-route check-pair-pin-partners test-check-pair-pin-partners \
+	  check-pair-grid-drop test-check-pair-grid-drop
 .PHONY: ci
 
 # The pair's router must end clean unless signoff/pending lists its routing.
@@ -714,6 +715,29 @@ check-pair-pin-partners: $(PAIR_ROUTE)/final.def
 test-check-pair-pin-partners:
 	! python3 scripts/check_pin_partners.py --lef $(BLOCK_LEF) --def tests/cases/check_pin_partners/shifted_pair.def
 .PHONY: check-pair-pin-partners test-check-pair-pin-partners
+
+# PAIR GRID DROP
+# The pair's own grid, with each block's current spread over its M7 supply
+# pins, must stay within the pair's share of the IR drop. The block's power is
+# the figure of its sign-off run.
+PAIR_BLOCK_MW := 97.7
+PAIR_IR_PERCENT := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/$(PAIR).limits.toml)
+PAIR_GRID_DROP := $(PAIR_BUILD)/grid_drop
+check-pair-grid-drop: $(PAIR_ROUTE)/final.def
+	python3 scripts/pair_grid_drop.py --def $< --lef $(BLOCK_LEF) \
+	  --block-mw $(PAIR_BLOCK_MW) --max-percent $(PAIR_IR_PERCENT)
+
+# The check must fail on the drop, not on reading, once the M8 straps over one
+# block are cut out.
+test-check-pair-grid-drop: $(PAIR_ROUTE)/final.def
+	mkdir -p $(PAIR_GRID_DROP)
+	python3 tests/cases/pair_grid_drop/remove_block_straps.py --def $< --lef $(BLOCK_LEF) \
+	  --out $(PAIR_GRID_DROP)/missing_straps.def
+	! python3 scripts/pair_grid_drop.py --def $(PAIR_GRID_DROP)/missing_straps.def --lef $(BLOCK_LEF) \
+	  --block-mw $(PAIR_BLOCK_MW) --max-percent $(PAIR_IR_PERCENT) > $(PAIR_GRID_DROP)/missing_straps.log
+	grep -q "^worst .* against" $(PAIR_GRID_DROP)/missing_straps.log
+	tail -1 $(PAIR_GRID_DROP)/missing_straps.log | grep -qx "PAIR GRID DROP FAIL"
+.PHONY: check-pair-grid-drop test-check-pair-grid-drop
 
 # The check must fail on a router log that ends with violations.
 test-check-pair-route:
@@ -750,12 +774,15 @@ SIGNOFF_ARGS_$(PAIR)-1.1 := -D release=1.1 -D design=designs/$(PAIR)_eco1.json -
 signoff-build-$(PAIR)-1.1: eco1-src eco1-pair-gds
 .PHONY: signoff-build-$(PAIR)-1.1
 
-# The pair's checks with the ECO'd block's views.
+# The pair's checks with the ECO'd block's views and power.
+ECO1_BLOCK_MW := 97.7
 check-eco1-flat-timing: $(call view_files,$(ECO1_VIEWS))
 	$(MAKE) check-flat-timing FLAT_VIEWS=$(ECO1_VIEWS) FLAT=$(ECO1_PAIR_BUILD)/flat
 check-eco1-pin-partners: $(ECO1_VIEWS)/$(DESIGN).lef $(ECO1_ECO)/final.def
 	$(MAKE) check-pin-partners PIN_PARTNER_LEF=$(ECO1_VIEWS)/$(DESIGN).lef PIN_PARTNER_DEF=$(ECO1_ECO)/final.def
-.PHONY: check-eco1-flat-timing check-eco1-pin-partners
+check-eco1-pair-grid-drop: $(PAIR_ROUTE)/final.def
+	$(MAKE) check-pair-grid-drop PAIR_BLOCK_MW=$(ECO1_BLOCK_MW)
+.PHONY: check-eco1-flat-timing check-eco1-pin-partners check-eco1-pair-grid-drop
 
 # PICTURES
 # The README's pictures show cells by unit and macros by name, without fill,

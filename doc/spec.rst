@@ -590,17 +590,18 @@ down to the blocks' M7 supply pins:
 Each block drew 96.3 mW in the sign-off run that these figures take, or
 137.6 mA a net. Spread evenly over its pins, the worst drop is 4.5 mV (0.64%)
 on VSS and 1.9 mV (0.27%) on VDD, within the pair's share of 1.0%. The
-released block draws 97.7 mW. The M8 straps cross the blocks exactly where
-the block's own drop analysis feeds it. The side strips' rails in the band
-of west and east pins are fed through their M3 straps, 0.378 um wide, and
-the south strip's through its M7 straps and the extra VSS strap.
+released block draws 97.7 mW, which the check reads, and scales the drop by
+1.5%. The M8 straps cross the blocks exactly where the
+block's own drop analysis feeds it. The side strips' rails in the band of
+west and east pins are fed through their M3 straps, 0.378 um wide, and the
+south strip's through its M7 straps and the extra VSS strap.
 
-Up to version 1.6 the sign-off command's IR check drew each block's whole
-current at the block's centre row, so its figure followed the distance from
-that row to the nearest M8 strap of each net (2.64% on VDD), and a project
-check that spread the current over the pins stood in for it. The command's
-version 1.6d spreads the current over the block's pins and gives 0.29% on
-VDD and 0.61% on VSS for the pair of release 1.1, so the stand-in is retired.
+The sign-off command's IR check draws each block's whole current at the
+block's centre row instead, so its figure follows the distance from that row
+to the nearest M8 strap of each net (9.6 um for VDD). The project's own check
+(``make check-pair-grid-drop``) solves the same network both ways: drawn at
+the centre row it gives the sign-off's figure within 0.3 mV, and spread over
+the pins it gives the figures above.
 
 **Timing views.** The pair reads each block through its Liberty views at one
 corner a session. Delay arcs are written from the block without derates, and
