@@ -19,3 +19,57 @@ rinjani_pke,spectrum_rate_ratio,1
 rinjani_pke,synth_cells,56157
 rinjani_pke,timed_endpoints,67708
 rinjani_pke,wire_length_um,883039
+rinjani_pke_eco1,bench_lanes,16
+rinjani_pke_eco1,bench_workload_cycles,1024
+rinjani_pke_eco1,bench_workload_end_ns,16296.4
+rinjani_pke_eco1,bench_workload_spectra,64
+rinjani_pke_eco1,bench_workload_start_ns,15538.4
+rinjani_pke_eco1,cell_area_um2,11527.5
+rinjani_pke_eco1,core_area_um2,29080.2
+rinjani_pke_eco1,die_area_um2,60862.3
+rinjani_pke_eco1,excepted_endpoints,2336
+rinjani_pke_eco1,exceptions,10
+rinjani_pke_eco1,hold_slack_ns,0.001725
+rinjani_pke_eco1,max_delays_ns,0.74
+rinjani_pke_eco1,period_ns,0.7407
+rinjani_pke_eco1,pixel_rate_gpixel_s,21.6012
+rinjani_pke_eco1,power_mw,97.7064
+rinjani_pke_eco1,setup_slack_ns,0.029183
+rinjani_pke_eco1,spectrum_rate_ratio,1
+rinjani_pke_eco1,synth_cells,55715
+rinjani_pke_eco1,timed_endpoints,67764
+rinjani_pke_eco1,wire_length_um,886508
+rinjani_pke_pair-1.0,bench_lanes,16
+rinjani_pke_pair-1.0,bench_workload_cycles,1024
+rinjani_pke_pair-1.0,bench_workload_end_ns,20396.4
+rinjani_pke_pair-1.0,bench_workload_spectra,128
+rinjani_pke_pair-1.0,bench_workload_start_ns,19638.4
+rinjani_pke_pair-1.0,cell_area_um2,92.9183
+rinjani_pke_pair-1.0,core_area_um2,143206
+rinjani_pke_pair-1.0,die_area_um2,143206
+rinjani_pke_pair-1.0,excepted_endpoints,0
+rinjani_pke_pair-1.0,exceptions,2
+rinjani_pke_pair-1.0,hold_slack_ns,0.010299
+rinjani_pke_pair-1.0,period_ns,0.7407
+rinjani_pke_pair-1.0,power_mw,196.13
+rinjani_pke_pair-1.0,setup_slack_ns,0.006732
+rinjani_pke_pair-1.0,synth_cells,8
+rinjani_pke_pair-1.0,timed_endpoints,2270
+rinjani_pke_pair-1.0,wire_length_um,16201.5
+rinjani_pke_pair-1.1,bench_lanes,16
+rinjani_pke_pair-1.1,bench_workload_cycles,1024
+rinjani_pke_pair-1.1,bench_workload_end_ns,20396.4
+rinjani_pke_pair-1.1,bench_workload_spectra,128
+rinjani_pke_pair-1.1,bench_workload_start_ns,19638.4
+rinjani_pke_pair-1.1,cell_area_um2,92.9183
+rinjani_pke_pair-1.1,core_area_um2,143206
+rinjani_pke_pair-1.1,die_area_um2,143206
+rinjani_pke_pair-1.1,excepted_endpoints,0
+rinjani_pke_pair-1.1,exceptions,2
+rinjani_pke_pair-1.1,hold_slack_ns,0.010299
+rinjani_pke_pair-1.1,period_ns,0.7407
+rinjani_pke_pair-1.1,power_mw,196.208
+rinjani_pke_pair-1.1,setup_slack_ns,0.006453
+rinjani_pke_pair-1.1,synth_cells,8
+rinjani_pke_pair-1.1,timed_endpoints,2270
+rinjani_pke_pair-1.1,wire_length_um,16201.5
