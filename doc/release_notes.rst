@@ -1,5 +1,91 @@
-Rinjani-PKE release 1.0
-=======================
+Rinjani-PKE release notes
+=========================
+
+Release 1.1
+-----------
+
+Release 1.1 changes the meaning of bit 127 of the point word: it marks a
+spectrum in which a raw pixel equals 4095, the sensor's clipping level, as
+well as a saturated distance (*Rinjani-PKE interface*, Full-scale pixels).
+The system uses it to drive the sensor's exposure and to distrust distances
+from a clipped spectrum. Ports, pins and their order, the register map, the
+throughput, the word's latency and the order of words are unchanged.
+
+The change was made as ECO 1 on the routed database of release 1.0, which
+stays buildable from the same checkout. Its RTL, model and bench changes are
+patches in ``eco/``. The released RTL, constraints, the block's flow
+scripts, the synthesis script and the design description are locked, so the
+start of the ECO is the released block.
+
+What changed
+~~~~~~~~~~~~
+
+* RTL: a compare of each raw pixel with 4095 in the input stage, one flag
+  for each spectrum store slot, one bit beside the cut flag in the tracker's
+  end record and in the chain's end record queue, and bit 127 from either
+  flag. 14 new registers, all reset by the core reset, on the ungated
+  ``core_clk`` tree and on the core scan chains.
+* Netlist: 152 cone cells and the 14 registers, derived from the patched
+  synthesis by ``scripts/eco_netlist_change.py``; eight registers (bit 127
+  of the eight local words) take a new data cone; one released gate, left
+  without load, is removed.
+* Layout: ``flow/eco1.tcl`` adds the cells with every released cell fixed,
+  places them in free sites beside their logic, repairs only new cells and
+  touched nets, routes only the nets that gained or lost a pin, and fills
+  again. 181 cells added, none moved or resized, one removed, 442 nets
+  routed again, no router violation (``runs/eco1.rst``).
+* Views: the GDS, Liberty at SS, TT and FF (``views_1.1/``), netlists and
+  SPEF are new. The LEF and pin order are rebuilt from the ECO'd block and
+  equal release 1.0's byte for byte. The scan chains 7, 9 and 10 are longer
+  (integration notes).
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+From a fresh clone of commit aa5ffd4 with ``build/`` empty, ``make signoff
+SIGNOFF_FLAGS=--record`` built both releases to GDS, ran the sign-off
+command on the four levels and every project check on both releases, and
+ended with exit status 0 (``runs/release_1_1.rst``). The project checks on
+the ECO'd block include the clock tree at three corners and both modes, the
+Vt share, utilization, the floorplan and scan check, scan shift through all
+16 chains with the new flops, unknowns after reset on the patched RTL, the
+flow check on the ECO stage's route, the check of each new clock pin, the
+proof that the routed netlist equals the patched RTL, flat timing of the
+pair with the 1.1 views and the pin partners.
+
+* ``rinjani_pke_eco1``: SIGNOFF PASS, 30 checks in the recorded run, among
+  them ``frozen`` (placement, pins, pin order and outline kept against the
+  routed release 1.0 block, one removed cell excepted by name), ``goals``
+  (no cell moved, 181 of at most 332 added) and ``rebuilt`` (the LEF and pin
+  order equal release 1.0's, the Liberty views equal ``views_1.1/``).
+  The release run that followed in the same clone, with the recorded figures
+  committed (1b724d9), gave SIGNOFF PASS with 31 checks, its record among
+  them, 100% of lines and 99.7% of branches covered.
+* ``rinjani_pke``: SIGNOFF PASS, 29 checks, in the same run.
+* ``rinjani_pke_pair-1.0`` and ``rinjani_pke_pair-1.1``: 27 checks pass in
+  each, and the static drop on VDD stays on its 'tool:' row (SIGNOFF OPEN).
+
+Release 1.1 is therefore **not signed off** as a whole, for the same reason
+as release 1.0.
+
+What is open and why
+~~~~~~~~~~~~~~~~~~~~
+
+* ``rinjani_pke_pair:ir:drop/VDD``, unchanged from release 1.0 and now
+  open in both pair runs (2.6749% for the 1.1 pair). The sign-off command of
+  version 1.6d was tried again and still draws each block's whole current at
+  its centre row. The project's check gives 0.27% on VDD and 0.65% on VSS
+  with the current spread over the pins.
+* The ECO's new wires run beside the crossing input ``chain_in_data[62]``
+  and slow it by 6.4 ps at SS in the block's views. The pair still meets
+  setup by 6.5 ps, and the flat timing agrees with the views within 0.6 ps.
+* The mutants that one other draw of the sign-off command (seed 3) leaves
+  alive lie in release 1.0 logic and have no new test (``runs/eco1.rst``).
+* Figures that rest on the SRAMs' typical-only views are estimates, as in
+  release 1.0.
+
+Release 1.0
+-----------
 
 Release 1.0 hands the hardened ``rinjani_pke`` block to chip integration,
 with the two-instance pair that proves its abutment, its chain timing and the
@@ -13,7 +99,7 @@ view and the pair's flow from its clock tree were rebuilt after them, and
 the routed DEFs and the released views came out the same byte for byte.
 
 What it holds
--------------
+~~~~~~~~~~~~~
 
 * The RTL of the block and of the pair, the testbenches and the reference
   model, with the interface contract in *Rinjani-PKE interface*.
@@ -30,7 +116,7 @@ What it holds
   chains and the AHB map.
 
 What is signed off
-------------------
+~~~~~~~~~~~~~~~~~~
 
 From a fresh clone of 16848f6 with ``build/`` empty, ``make signoff`` built
 both levels and ran the project's checks, which all passed: clock tree at
@@ -50,7 +136,7 @@ same clone then ran each level's whole sign-off with ``--record`` and with
 Release 1.0 is therefore **not signed off** as a whole.
 
 What is open and why
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 * ``rinjani_pke_pair:ir:drop/VDD``. The sign-off command's drop analysis
   draws each hardened block's whole current at one node row across the

@@ -140,3 +140,46 @@ to the patched RTL.
 The new cells are drawn in black, five pixels larger than their size. They lie
 along the south edge under the beat registers, in the tracker, and beside the
 result chain's end record queue.
+
+Bench of release 1.1
+--------------------
+
+The bench patch adds the run ``saturation`` and teaches the model the new
+rule. On the patched RTL all twelve runs end BENCH PASS, and ``saturation``
+fails 23 checks on the release 1.0 RTL. None of the eleven released runs
+sends a pixel at 4095, so only ``saturation`` reaches the new bit. The 1.1
+pair's twelve runs were also run directly in the simulator on the patched
+block and pass, and again in the pair's whole run.
+
+Coverage and mutants of the ECO level, run with the command's default draw
+and two others:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - lines, branches
+     - mutants, all
+     - mutants, control
+   * - default
+     - 100% (1,148 of 1,148), 99.7%
+     - 29 of 30
+     - 19 of 20
+   * - seed 2
+     - 
+     - 28 of 30
+     - 20 of 20
+   * - seed 3
+     - 
+     - passes
+     - 12 of 20, under the 70% bar
+
+Every survivor lies in release 1.0 logic: reset values and clock gate enables
+in ``pke_ahb_regs``, ``pke_centroid``, ``pke_cdc``, ``pke_cal_mem`` and
+``pke_chain``, two adder tree bits in ``pke_lane``, and the clock gate's test
+pin. They are listed here as weaknesses of the release 1.0 bench and have no
+new test. The one mutant drawn in the new logic, the write address bit of the
+end record queue's new bit, was set aside by the command's rule for memory
+address bits; inverted by hand in a copy of the RTL, it fails ``saturation``
+with 21 mismatches. The only branch never taken is the else of
+``pke_ahb_regs.sv`` line 151.

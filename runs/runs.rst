@@ -248,3 +248,33 @@ after it. Area is standard cells by LEF, macros apart (26,089 um2).
      - 0 router
      - 181 cells added
      - eco1
+   * - release 1.1, block 1.0
+     - aa5ffd4 (fresh clone)
+     - sign-off, recorded
+     - +29.6
+     - 0
+     - +2.5
+     - none
+     - 0 router, deck pass
+     - 11,506 (placed)
+     - release_1_1
+   * - release 1.1, ECO level
+     - aa5ffd4 (fresh clone), release run at 1b724d9
+     - sign-off, recorded and released
+     - +29.2
+     - 0
+     - +1.7
+     - none
+     - 0 router, deck pass
+     - 11,527 (placed)
+     - release_1_1
+   * - release 1.1, pairs 1.0 and 1.1
+     - aa5ffd4 (fresh clone)
+     - sign-off, recorded (open on the VDD tool row)
+     - +6.7 and +6.5
+     - 0
+     - +10.3
+     - none
+     - 0 router, deck pass
+     - not recorded
+     - release_1_1
