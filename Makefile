@@ -678,9 +678,10 @@ macro-power-views: $(MACRO_POWER_LIBS)
 # The test command. The function checks run on the RTL; the block is built at
 # full size through detailed routing and held to the flow, floorplan and
 # timing checks; every level gets the early sign-off; the routed netlist is
-# proved equal to the RTL. ECO 1 is made on the routed block and held to its
-# flow check, and its level's function checks run on the patched RTL. A miss
-# passes only where signoff/pending lists it.
+# proved equal to the RTL. ECO 1 is made on the routed block, held to its
+# flow and clock pin checks and proved equal to the patched RTL, and its
+# level's function checks run on the patched RTL. A miss passes only where
+# signoff/pending lists it.
 CI_SIGNOFF := signoff run -j $(THREADS)
 ci: macro-power-views
 	$(CI_SIGNOFF) signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
@@ -690,7 +691,7 @@ ci: macro-power-views
 	$(CI_SIGNOFF) signoff/$(DESIGN).toml --early $(PLACE)/place.def --out build/signoff/ci_early
 	$(CI_SIGNOFF) signoff/$(DESIGN).toml --only slack,electrical,sdc,constrained,exceptions --out build/signoff/ci_timing
 	$(MAKE) equiv
-	$(MAKE) eco1 check-eco1-flow test-eco1-change
+	$(MAKE) eco1 check-eco1-flow test-eco1-change check-eco1-clock-pins test-check-eco1-clock-pins eco1-equiv
 	$(CI_SIGNOFF) signoff/$(ECO1).toml --only lock,design,bench --out build/signoff/ci_eco1_function
 	$(CI_SIGNOFF) signoff/$(ECO1).toml --early $(ECO1_ECO)/final.def --out build/signoff/ci_eco1_early
 	$(MAKE) views check-pin-partners test-check-pin-partners
