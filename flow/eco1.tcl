@@ -8,13 +8,18 @@ set block [ord::get_db_block]
 source $::env(ECO_CHANGE)
 
 # RELEASED TIMING
-set spef $::env(FLOW_OUT)/eco1_before.spef
+# The routed wires are extracted once and read for both corners, since the
+# kit has one set of rules.
+proc extracted_timing {name} {
+    set spef $::env(FLOW_OUT)/$name.spef
+    extract_parasitics -ext_model_file $::env(FLOW_RCX_RULES)
+    write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+    report_stage $name
+}
 define_process_corner -ext_model_index 0 rc
-extract_parasitics -ext_model_file $::env(FLOW_RCX_RULES)
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-report_stage eco1_before
+extracted_timing eco1_before
 
 # START SNAPSHOT
 # Every start instance is fixed in place. Its master, place and status are
@@ -228,7 +233,7 @@ set counts [dict create added 0 resized 0 moved 0]
 set rerouted {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match SDF* [[$inst getMaster] getName]] == 0 && [[$inst getMaster] getType] ne "CORE"} continue
+    if {[[$inst getMaster] getType] ne "CORE"} continue
     if {![dict exists $start $name]} {
         dict incr counts added
     } else {
@@ -270,12 +275,7 @@ check_placement
 save_stage final
 
 # TIMING AFTER THE ECO
-set spef $::env(FLOW_OUT)/eco1_after.spef
-extract_parasitics -ext_model_file $::env(FLOW_RCX_RULES)
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-report_stage eco1_after
+extracted_timing eco1_after
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_OUT)/eco1_after_electrical.rpt
 
 # NEW AND CHANGED REGISTERS
@@ -284,10 +284,11 @@ foreach entry [concat $eco_registers $eco_moves] {
     set inst [find_inst [lindex $entry 0]]
     lappend endpoints [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input && name == D"]
 }
+set count [llength $endpoints]
 set file $::env(FLOW_OUT)/eco1_registers.rpt
-report_checks -path_delay max -scenes slow -to $endpoints -group_path_count 22 -format end > $file
-report_checks -path_delay min -scenes fast -to $endpoints -group_path_count 22 -format end >> $file
+report_checks -path_delay max -scenes slow -to $endpoints -group_path_count $count -format end > $file
+report_checks -path_delay min -scenes fast -to $endpoints -group_path_count $count -format end >> $file
 report_checks -path_delay max -scenes slow -to $endpoints >> $file
-puts [format "eco1_registers: setup WNS %.1f ps, hold WNS %.1f ps at the 22 new and changed registers" \
+puts [format "eco1_registers: setup WNS %.1f ps, hold WNS %.1f ps at the %d new and changed registers" \
     [get_property [lindex [find_timing_paths -path_delay max -to $endpoints] 0] slack] \
-    [get_property [lindex [find_timing_paths -path_delay min -to $endpoints] 0] slack]]
+    [get_property [lindex [find_timing_paths -path_delay min -to $endpoints] 0] slack] $count]

@@ -73,7 +73,6 @@ def compile_function(text):
     """A Liberty function as a Python expression over pin words."""
     expression = text.replace("!", " ~").replace("*", " & ").replace("+", " | ")
     expression = re.sub(r"\b1\b", "MASK", expression)
-    expression = re.sub(r"\b0\b", "0", expression)
     expression = re.sub(r"\)\s+\(", ") & (", expression)
     expression = re.sub(r"([A-Za-z_]\w*)\s+(?=[A-Za-z_(~])", r"\1 & ", expression)
     return compile(expression.strip(), text, "eval")
@@ -379,7 +378,6 @@ def main():
         neighbours[name] = choose_neighbour(patched, released, name)
         connections = " ".join(f"{pin} {{{' '.join(tcl_word(word) for word in reference(net))}}}"
                                for pin, net in sorted(pins.items()) if pin != "CLK")
-        output = [pin for pin in pins if pin in library[master]["outputs"]]
         lines.append(f"    {{{tcl_word(name)} {master} {tcl_word(neighbours[name])} {{{connections}}}}}")
     lines.append("}")
     lines.append("set eco_moves {")
