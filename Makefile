@@ -498,7 +498,10 @@ signoff:
 	  check-flat-timing test-check-flat-timing check-pair-route test-check-pair-route \
 	  check-pair-pin-partners test-check-pair-pin-partners check-pair-grid-drop test-check-pair-grid-drop \
 	  eco1-checks check-eco1-flow check-eco1-clock-pins test-check-eco1-clock-pins eco1-equiv \
-	  check-eco1-flat-timing check-eco1-pin-partners check-eco1-pair-grid-drop
+	  check-eco1-flat-timing check-eco1-pin-partners check-eco1-pair-grid-drop \
+	  eco2-checks check-eco2-flow test-eco2-start check-spares test-check-spares check-eco2-clock-pins \
+	  test-check-eco2-clock-pins check-eco2-scan test-check-eco2-scan test-eco2-spare-list eco2-equiv \
+	  check-eco2-flat-timing check-eco2-pin-partners check-eco2-pair-grid-drop
 .PHONY: signoff
 
 # ALL CHECKS
@@ -680,7 +683,9 @@ macro-power-views: $(MACRO_POWER_LIBS)
 # timing checks; every level gets the early sign-off; the routed netlist is
 # proved equal to the RTL. ECO 1 is made on the routed block, held to its
 # flow and clock pin checks and proved equal to the patched RTL, and its
-# level's function checks run on the patched RTL. A miss passes only where
+# level's function checks run on the patched RTL. ECO 2 adds the spares to
+# ECO 1's layout behind its checksum guard, and is held to the flow, spare,
+# clock pin and scan checks. A miss passes only where
 # signoff/pending lists it.
 CI_SIGNOFF := signoff run -j $(THREADS)
 ci: macro-power-views
@@ -694,6 +699,10 @@ ci: macro-power-views
 	$(MAKE) eco1 check-eco1-flow test-eco1-change check-eco1-clock-pins test-check-eco1-clock-pins eco1-equiv
 	$(CI_SIGNOFF) signoff/$(ECO1).toml --only lock,design,bench --out build/signoff/ci_eco1_function
 	$(CI_SIGNOFF) signoff/$(ECO1).toml --early $(ECO1_ECO)/final.def --out build/signoff/ci_eco1_early
+	$(MAKE) eco2 test-eco2-start check-eco2-flow check-spares test-check-spares check-eco2-clock-pins \
+	  test-check-eco2-clock-pins check-eco2-scan test-check-eco2-scan test-eco2-spare-list
+	$(CI_SIGNOFF) signoff/$(ECO2).toml --only lock,design,bench --out build/signoff/ci_eco2_function
+	$(CI_SIGNOFF) signoff/$(ECO2).toml --early $(ECO2_ECO)/final.def --out build/signoff/ci_eco2_early
 	$(MAKE) views check-pin-partners test-check-pin-partners
 	$(MAKE) pair-early pair-route check-pair-route test-check-pair-route check-pair-pin-partners test-check-pair-pin-partners \
 	  check-pair-grid-drop test-check-pair-grid-drop
@@ -785,6 +794,248 @@ check-eco1-pair-grid-drop: $(PAIR_ROUTE)/final.def
 	$(MAKE) check-pair-grid-drop PAIR_BLOCK_MW=$(ECO1_BLOCK_MW)
 .PHONY: check-eco1-flat-timing check-eco1-pin-partners check-eco1-pair-grid-drop
 
+# RELEASE 1.2: ECO 2
+# Spare cells on the routed release 1.1 block, for metal-only fixes. The
+# stage starts from ECO 1's layout as make rebuilds it, and stops unless that
+# layout and its netlist are the ones that the release 1.1 sign-off run
+# signed off (fresh clone of aa5ffd4, make signoff, 2026-12-25).
+ECO2 := rinjani_pke_eco2
+ECO2_BUILD := build/flow/$(ECO2)
+ECO2_MODULES := 88
+ECO2_REACH := 20
+ECO2_START_DEF_SHA256 := 8bbc99858c59b42f6a1bf164fd0cd02d7c94674ec50e6698a581f580cd047bba
+ECO2_START_NETLIST_SHA256 := 68a7fd91525f328d9fe862f490ba1f87bb4231cf0c736cb5832b1acb8a525109
+ECO2_START := $(ECO1_ECO)
+
+# $(1): folder with final.def and final.v
+define eco2_start_guard
+	@echo "$(ECO2_START_DEF_SHA256)  $(1)/final.def" | sha256sum --check --status \
+	  || { echo "eco2: $(1)/final.def is not release 1.1's layout"; exit 1; }
+	@echo "$(ECO2_START_NETLIST_SHA256)  $(1)/final.v" | sha256sum --check --status \
+	  || { echo "eco2: $(1)/final.v is not release 1.1's netlist"; exit 1; }
+endef
+
+# SPARE PLAN
+# Module centres that follow the register density, and the clock leaves that
+# a spare flop may join.
+ECO2_PLAN := $(ECO2_BUILD)/plan
+ECO2_PLAN_SCRIPTS := scripts/spare_plan.py scripts/spare_rules.py scripts/spare_sites.py scripts/eco_netlist_change.py
+$(ECO2_PLAN)/spares.txt: $(ECO2_START)/final.def $(ECO2_START)/final.v $(ECO2_PLAN_SCRIPTS) flow/settings.tcl
+	$(call eco2_start_guard,$(ECO2_START))
+	mkdir -p $(@D)
+	python3 scripts/spare_plan.py --def $(ECO2_START)/final.def --netlist $(ECO2_START)/final.v --lef $(LEFS) \
+	  --settings flow/settings.tcl --modules $(ECO2_MODULES) --reach $(ECO2_REACH) --plan $@ > $(@D)/plan.log
+	@tail -12 $(@D)/plan.log
+$(ECO2_PLAN)/sites.txt: $(ECO2_START)/final.def scripts/spare_sites.py
+	$(call eco2_start_guard,$(ECO2_START))
+	mkdir -p $(@D)
+	python3 scripts/spare_sites.py --def $< --lef $(TECH_LEF) $(CELL_LEFS) --output $@
+eco2-plan: $(ECO2_PLAN)/spares.txt
+.PHONY: eco2-plan
+
+# ECO STAGE
+ECO2_ECO := $(ECO2_BUILD)/eco
+$(ECO2_ECO)/inputs.sha: $(ECO2_START)/final.def $(ECO2_PLAN)/spares.txt $(ECO2_PLAN)/sites.txt FORCE
+	$(call stamp,eco2,$(ECO2_START)/final.def $(ECO2_PLAN)/spares.txt $(ECO2_PLAN)/sites.txt $(FLOW_COMMON) flow/eco2.tcl flow/eco2_route.tcl \
+	  flow/eco2_report.tcl scripts/splice_routes.py scripts/spare_access.py,$(FLOW_VARIABLES) $(ECO2_MODULES),ROUTING)
+# The spares are placed and connected in one session and routed in a
+# second, whose routes are spliced into the placed DEF. A third times the
+# result.
+# Where the router finds a spare pin shut in by released wires, or leaves a
+# violation beside a spare, the cell's sites and the rows beside them are
+# kept filled and the spares are placed again, up to sixteen rounds.
+ECO2_ROUNDS := $(shell seq 16)
+ECO2_ROUTE_DRC := $(ECO2_ECO)/eco2_drc_ties.rpt $(ECO2_ECO)/eco2_drc_leaves.rpt
+$(ECO2_ECO)/final.def $(ECO2_ECO)/final.v &: $(ECO2_ECO)/inputs.sha
+	$(call eco2_start_guard,$(ECO2_START))
+	rm -f $(ECO2_ECO)/eco2_route_*.log
+	: > $(ECO2_ECO)/avoid.txt
+	for round in $(ECO2_ROUNDS); do \
+	  rm -f $(ECO2_ROUTE_DRC); \
+	  ECO2_PLAN=$(ECO2_PLAN)/spares.txt ECO2_SITES=$(ECO2_PLAN)/sites.txt ECO2_MODULES=$(ECO2_MODULES) \
+	    ECO2_AVOID=$(ECO2_ECO)/avoid.txt \
+	    FLOW_IN=$(ECO2_START)/final.def FLOW_OUT=$(ECO2_ECO) $(call layout,flow/eco2.tcl,$(ECO2_ECO)/eco2.log) || exit 1; \
+	  ECO2_TIES=$(ECO2_ECO)/eco2_ties.txt ECO2_LEAVES=$(ECO2_ECO)/eco2_leaves.txt \
+	    FLOW_IN=$(ECO2_ECO)/placed.def FLOW_OUT=$(ECO2_ECO) \
+	    $(call check_session,flow/eco2_route.tcl,$(ECO2_ECO)/eco2_route.log); \
+	  if [ -e $(ECO2_ECO)/eco2_drc_leaves.rpt ] && [ ! -s $(ECO2_ECO)/eco2_drc_ties.rpt ] \
+	    && [ ! -s $(ECO2_ECO)/eco2_drc_leaves.rpt ]; then break; fi; \
+	  cp $(ECO2_ECO)/eco2_route.log $(ECO2_ECO)/eco2_route_$$round.log; \
+	  test $$round != $(lastword $(ECO2_ROUNDS)) || { echo "eco2: spares still shut in or beside violations"; exit 1; }; \
+	  python3 scripts/spare_access.py --def $(ECO2_ECO)/placed.def --log $(ECO2_ECO)/eco2_route.log \
+	    --drc $$(ls $(ECO2_ROUTE_DRC) 2> /dev/null) --lef $(LEFS) >> $(ECO2_ECO)/avoid.txt || exit 1; \
+	done
+	python3 scripts/splice_routes.py --placed $(ECO2_ECO)/placed.def \
+	  --routed $(ECO2_ECO)/routed_ties.def $(ECO2_ECO)/eco2_ties.txt \
+	  --routed $(ECO2_ECO)/routed_leaves.def $(ECO2_ECO)/eco2_leaves.txt \
+	  --output $(ECO2_ECO)/final.def > $(ECO2_ECO)/splice.log
+	cp $(ECO2_ECO)/placed.v $(ECO2_ECO)/final.v
+	FLOW_IN=$(ECO2_ECO)/final.def FLOW_OUT=$(ECO2_ECO) $(call layout,flow/eco2_report.tcl,$(ECO2_ECO)/eco2_report.log)
+	@cat $(ECO2_ECO)/eco2.log $(ECO2_ECO)/eco2_route.log $(ECO2_ECO)/splice.log $(ECO2_ECO)/eco2_report.log \
+	  | grep -E '^(eco2|eco2_before|eco2_route|splice|eco2_after):' | grep -v '^eco2: spare_'
+eco2: $(ECO2_ECO)/final.def
+.PHONY: eco2
+
+# The stage must stop on a start that differs from release 1.1 by one
+# coordinate.
+ECO2_START_CASE := $(ECO2_BUILD)/start_case
+test-eco2-start: $(ECO2_START)/final.def $(ECO2_START)/final.v
+	rm -rf $(ECO2_START_CASE) && mkdir -p $(ECO2_START_CASE)
+	sed '0,/+ PLACED ( \([0-9]*\)0 /s//+ PLACED ( \11 /' $(ECO2_START)/final.def > $(ECO2_START_CASE)/final.def
+	cp $(ECO2_START)/final.v $(ECO2_START_CASE)/
+	! cmp -s $(ECO2_START)/final.def $(ECO2_START_CASE)/final.def
+	! $(MAKE) --no-print-directory eco2 ECO2_START=$(ECO2_START_CASE) ECO2_BUILD=$(ECO2_START_CASE)/build \
+	  > $(ECO2_START_CASE)/make.log 2>&1
+	grep -q "is not release 1.1's layout" $(ECO2_START_CASE)/make.log
+	test ! -e $(ECO2_START_CASE)/build/plan/spares.txt
+.PHONY: test-eco2-start
+
+# RELEASE 1.2 VIEWS
+# The LEF and pin order must equal release 1.0's. The leaves that gained a
+# spare flop move the clock of their registers by a few picoseconds, so 1.2
+# has Liberty views of its own under views_1.2/, beside the spare list.
+ECO2_GDS := $(ECO2_BUILD)/gds
+ECO2_VIEWS := $(ECO2_BUILD)/views
+$(eval $(call gds_rule,$(ECO2_GDS),$(ECO2_ECO)/final.def))
+$(eval $(call view_rules,$(ECO2_VIEWS),$(ECO2_ECO)/final.def))
+$(ECO2_VIEWS)/$(DESIGN)_spares.csv: $(ECO2_ECO)/final.def scripts/spare_list.py
+	mkdir -p $(@D)
+	python3 scripts/spare_list.py --def $< --output $@
+eco2-gds: $(ECO2_GDS)/$(DESIGN).gds
+eco2-views: $(call view_files,$(ECO2_VIEWS)) $(ECO2_VIEWS)/$(DESIGN)_spares.csv $(ECO2_GDS)/$(DESIGN).gds
+ECO2_RELEASED_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) $(DESIGN)_spares.csv
+eco2-release-views: $(addprefix $(ECO2_VIEWS)/,$(ECO2_RELEASED_VIEWS))
+	mkdir -p views_1.2
+	cp $^ views_1.2/
+.PHONY: eco2-gds eco2-views eco2-release-views
+
+# RELEASE 1.2 CHECKS
+# The project's checks on the ECO 2 layout, with the reset run on release
+# 1.1's patched RTL, and the spare flops' clock pins held to ECO 1's rule.
+ECO2_CHECKS := build/checks/eco2
+check-eco2-flow: $(ECO2_ECO)/final.def
+	$(MAKE) check-flow CHECK_FLOW_DEF=$(ECO2_ECO)/final.def CHECK_FLOW_ROUTE_LOG=$(ECO2_ECO)/eco2_route.log \
+	  CHECK_FLOW_NAME=$(ECO2) CHECK_FLOW_OUT=$(ECO2_BUILD)/check_flow
+eco2-checks: $(ECO2_ECO)/final.def
+	$(MAKE) -k check-floorplan check-clock-tree check-vt-mix check-utilization check-scan-shift check-reset-x \
+	  CHECK_LAYOUT=$(ECO2_ECO) CHECK_FLOORPLAN_DEF=$(ECO2_ECO)/final.def CHECKS=$(ECO2_CHECKS) \
+	  RTL_FILES='$(ECO1_RTL_FILES)'
+.PHONY: check-eco2-flow eco2-checks
+
+# The ECO 2 netlist against release 1.1's patched RTL.
+eco2-equiv: private RTL_FILES := $(ECO1_RTL_FILES)
+eco2-equiv: private SYNTH := $(ECO1_SYNTH)
+eco2-equiv: $(ECO2_ECO)/final.v $(ECO1_SYNTH)/synth.v
+	$(call prove,$<,$(ECO2_BUILD)/equiv)
+.PHONY: eco2-equiv
+
+# SPARE CLOCK PINS
+# Every spare flop on an ungated core leaf, with three copies that move one
+# onto the leaf of a west port register, a gated leaf and a fabric leaf.
+ECO2_CLOCK_CASE := spare_40_dff_0
+ECO2_CLOCK_CASES := 'port_leaf:u_chain.west_valid$$_SDFF_PP0_:also clocks a west or east port register' \
+  'gated_leaf:u_cal_mem.g_bank[0].capture[0]$$_SDFF_PP0_:behind the clock gate' \
+  'fabric_leaf:u_regs.access_write$$_SDFFE_PP0P_:on the fabric tree'
+check-eco2-clock-pins:
+	python3 scripts/check_eco_clock_pins.py --netlist $(ECO2_ECO)/final.v --spares spare_ | tail -3
+	python3 scripts/check_eco_clock_pins.py --netlist $(ECO2_ECO)/final.v --spares spare_ > /dev/null
+	python3 scripts/check_eco_clock_pins.py --netlist $(ECO2_ECO)/final.v --change $(ECO1_CHANGE)/change.rpt | tail -1
+test-check-eco2-clock-pins:
+	mkdir -p $(ECO2_CHECKS)/clock_pins
+	for case in $(ECO2_CLOCK_CASES); do \
+	  name=$${case%%:*}; rest=$${case#*:}; register=$${rest%%:*}; message=$${rest#*:}; \
+	  python3 tests/cases/check_eco_clock_pins/move_clock.py --netlist $(ECO2_ECO)/final.v \
+	    --instance '$(ECO2_CLOCK_CASE)' --clock-of "$$register" --output $(ECO2_CHECKS)/clock_pins/$$name.v || exit 1; \
+	  ! python3 scripts/check_eco_clock_pins.py --netlist $(ECO2_CHECKS)/clock_pins/$$name.v --spares spare_ \
+	    > $(ECO2_CHECKS)/clock_pins/$$name.log || exit 1; \
+	  grep -q "^FAIL $(ECO2_CLOCK_CASE): .*$$message" $(ECO2_CHECKS)/clock_pins/$$name.log || exit 1; \
+	done
+.PHONY: check-eco2-clock-pins test-check-eco2-clock-pins
+
+# SPARE CHECK
+# The spares of the ECO 2 layout against their rules, and the same check on
+# damaged copies, one for each rule.
+check-spares:
+	python3 scripts/check_spares.py --def $(ECO2_ECO)/final.def --netlist $(ECO2_ECO)/final.v --lef $(LEFS) \
+	  --settings flow/settings.tcl --modules $(ECO2_MODULES) --reach $(ECO2_REACH)
+test-check-spares:
+	python3 tests/cases/check_spares/run_cases.py --def $(ECO2_ECO)/final.def --netlist $(ECO2_ECO)/final.v \
+	  --bare-def $(ECO2_START)/final.def --bare-netlist $(ECO2_START)/final.v --lef $(LEFS) \
+	  --settings flow/settings.tcl --modules $(ECO2_MODULES) --reach $(ECO2_REACH) --work $(ECO2_CHECKS)/spares
+.PHONY: check-spares test-check-spares
+
+# SPARE FLOPS IN THE SCAN CHECKS
+# The floorplan and chain checks leave out a spare flop only while its output
+# is open. Two copies of the layout with four more modules: in the first, one
+# spare flop is stitched into a chain and the others stay open, and both
+# checks must pass and the pattern shift through it; in the second,
+# spare_00_dff_0 drives a spare gate but is on no chain, and both must fail
+# and name it.
+check-eco2-scan:
+	$(MAKE) check-floorplan check-scan-shift CHECK_LAYOUT=$(ECO2_ECO) CHECK_FLOORPLAN_DEF=$(ECO2_ECO)/final.def \
+	  CHECKS=$(ECO2_CHECKS)
+SPARES := $(SCAN)/spares
+SPARE_CASE = python3 tests/cases/check_scan_shift/use_spare.py --netlist $(CHECK_LAYOUT)/final.v \
+  --def $(CHECK_LAYOUT)/final.def --add-modules 4
+test-check-scan-spares: $(CELL_MODELS)
+	rm -rf $(SPARES)
+	$(SPARE_CASE) --stitch --output-dir $(SPARES)/open
+	python3 scripts/check_floorplan.py --def $(SPARES)/open/final.def --settings flow/settings.tcl --lef $(LEFS) \
+	  > $(SPARES)/open/floorplan.log
+	grep '^PASS scan/coverage: .* spare flops with open outputs left out$$' $(SPARES)/open/floorplan.log
+	$(call scan_shift_check,$(SPARES)/open/final.v,$(SPARES)/open/shift)
+	$(SPARE_CASE) --use spare_00_dff_0 --output-dir $(SPARES)/used
+	! python3 scripts/check_floorplan.py --def $(SPARES)/used/final.def --settings flow/settings.tcl --lef $(LEFS) \
+	  > $(SPARES)/used/floorplan.log
+	grep '^FAIL scan/coverage: .*used spares on no chain: spare_00_dff_0 ' $(SPARES)/used/floorplan.log
+	! python3 scripts/scan_chains.py --netlist $(SPARES)/used/final.v --chains 16 --include $(SPARES)/used/chains.svh \
+	  > $(SPARES)/used/chains.log
+	grep '^FAIL spare flop spare_00_dff_0 drives' $(SPARES)/used/chains.log
+test-check-eco2-scan:
+	$(MAKE) test-check-scan-spares CHECK_LAYOUT=$(ECO2_ECO) CHECKS=$(ECO2_CHECKS)
+.PHONY: check-eco2-scan test-check-scan-spares test-check-eco2-scan
+
+# SPARE LIST
+# The list must refuse a layout without spares, such as release 1.1's.
+test-eco2-spare-list: $(ECO2_START)/final.def
+	mkdir -p $(ECO2_CHECKS)/spare_list
+	rm -f $(ECO2_CHECKS)/spare_list/no_spares.csv
+	! python3 scripts/spare_list.py --def $< --output $(ECO2_CHECKS)/spare_list/no_spares.csv
+	test ! -e $(ECO2_CHECKS)/spare_list/no_spares.csv
+.PHONY: test-eco2-spare-list
+
+# RELEASE 1.2 LEVELS
+# The ECO 2 level, and the pair with the 1.2 block, which keeps the pair's
+# layout and is streamed again with the 1.2 GDS.
+SIGNOFF_LEVELS += $(ECO2)
+signoff-build-$(ECO2): eco1-src eco2-gds eco2-views macro-power-views
+.PHONY: signoff-build-$(ECO2)
+
+ECO2_PAIR_BUILD := build/flow/$(PAIR)_eco2
+ECO2_PAIR_GDS := $(ECO2_PAIR_BUILD)/gds
+$(eval $(call pair_gds_rule,$(ECO2_PAIR_GDS),$(ECO2_GDS)/$(DESIGN).gds))
+eco2-pair-gds: $(ECO2_PAIR_GDS)/$(PAIR).gds
+.PHONY: eco2-pair-gds
+
+SIGNOFF_LEVELS += $(PAIR)-1.2
+ECO2_BLOCK_VIEWS := views_1.2
+SIGNOFF_CONFIG_$(PAIR)-1.2 := signoff/$(PAIR).toml
+SIGNOFF_ARGS_$(PAIR)-1.2 := -D release=1.2 -D design=designs/$(PAIR)_eco1.json -D block_views=$(ECO2_BLOCK_VIEWS) \
+  -D block_build=$(ECO2_BUILD) -D block_report=build/signoff/$(ECO2)/report.json \
+  -D pair_gds=$(ECO2_PAIR_GDS)/$(PAIR).gds
+signoff-build-$(PAIR)-1.2: eco1-src eco2-pair-gds
+.PHONY: signoff-build-$(PAIR)-1.2
+
+# The pair's checks with the 1.2 block's views and power.
+ECO2_BLOCK_MW := 97.7
+check-eco2-flat-timing: $(call view_files,$(ECO2_VIEWS))
+	$(MAKE) check-flat-timing FLAT_VIEWS=$(ECO2_VIEWS) FLAT=$(ECO2_PAIR_BUILD)/flat
+check-eco2-pin-partners: $(ECO2_VIEWS)/$(DESIGN).lef $(ECO2_ECO)/final.def
+	$(MAKE) check-pin-partners PIN_PARTNER_LEF=$(ECO2_VIEWS)/$(DESIGN).lef PIN_PARTNER_DEF=$(ECO2_ECO)/final.def
+check-eco2-pair-grid-drop: $(PAIR_ROUTE)/final.def
+	$(MAKE) check-pair-grid-drop PAIR_BLOCK_MW=$(ECO2_BLOCK_MW)
+.PHONY: check-eco2-flat-timing check-eco2-pin-partners check-eco2-pair-grid-drop
+
 # PICTURES
 # The README's pictures show cells by unit and macros by name, without fill,
 # power grid or the block's wires. The pair's DEF can be given on the command line.
@@ -801,6 +1052,12 @@ eco1-picture: $(ECO1_ECO)/final.def
 	python3 scripts/layout_picture.py --level block --def $< --lef $(PICTURE_LEFS) $(MACRO_LEFS) \
 	  --mark-new $(ROUTE)/final.def --png runs/eco1_layout.png > $(PICTURES)/eco1_layout.log
 .PHONY: eco1-picture
+
+eco2-picture: $(ECO2_ECO)/final.def
+	mkdir -p $(PICTURES)
+	python3 scripts/layout_picture.py --level block --def $< --lef $(PICTURE_LEFS) $(MACRO_LEFS) \
+	  --mark-new $(ECO1_ECO)/final.def --mark-label 'spare cells' --mark-pixels 3 --png runs/eco2_layout.png > $(PICTURES)/eco2_layout.log
+.PHONY: eco2-picture
 
 PAIR_PICTURE_DEF ?= $(PAIR_ROUTE)/final.def
 pair-picture: $(PAIR_PICTURE_DEF)

@@ -23,12 +23,15 @@ Levels
    * - ``rinjani_pke_eco1``
      - release 1.1 of the block, the full-scale pixel flag made as an ECO on
        the routed release 1.0 block ("Release 1.1: full-scale pixel flag")
+   * - ``rinjani_pke_eco2``
+     - release 1.2 of the block, spare cells added as an ECO on the routed
+       release 1.1 block ("Release 1.2: spare cells")
    * - ``rinjani_pke_pair``
      - two instances abutted west to east with strips of chip clock spine,
        reset retiming and port buffers around them, used to prove the
        abutment, the chain timing and the row's reset; signed off once for
-       each release of the block (``rinjani_pke_pair-1.0`` and
-       ``rinjani_pke_pair-1.1``)
+       each release of the block (``rinjani_pke_pair-1.0``,
+       ``rinjani_pke_pair-1.1`` and ``rinjani_pke_pair-1.2``)
 
 Data path
 ---------
@@ -701,3 +704,161 @@ Because the database keeps its placement, pins, pin order and outline, the
 LEF and pin order of release 1.1 are rebuilt and must equal the released
 ones. The GDS, Liberty, netlist and SPEF are built again into a folder of
 release 1.1's own, and the pair is timed and signed off again with them.
+
+Release 1.2: spare cells
+------------------------
+
+Release 1.2 adds spare cells to the routed release 1.1 block, so that a
+fix found after the chip's tape-out can be made in the metal and via layers
+alone. The function is release 1.1's, and the patched RTL of 1.1 serves 1.2.
+No released cell moves, changes size or changes a connection. The spares
+take sites that held fill, and only the spares' own nets and the clock
+leaves that gain a spare flop are routed.
+
+**Modules.** Spares come in modules of 16 cells. The gates are the
+functions that a fix of a few gates is made of, and the flip-flops allow one
+or two registers near any unit, as ECO 1 needed (152 cone cells and 14
+registers in three units). Each master is the one that synthesis of release
+1.1 chose most often for that function, in its LVT flavour, so a spare can
+replace the gate that a fix needs without a new Liberty cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - master
+     - count in a module
+     - synthesis of release 1.1
+   * - ``nand2_0``, ``nand2_1``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - 373 NAND2x1, no other drive
+   * - ``nor2_0``, ``nor2_1``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - 5,707 NOR2x1
+   * - ``inv_0``, ``inv_1``
+     - ``INVx1_ASAP7_75t_L``
+     - 2
+     - 6,277 INVx1, 59 larger
+   * - ``aoi21``, ``oai21``
+     - ``AOI21x1``, ``OAI21x1`` (LVT)
+     - 1 each
+     - 210 and 212, x1 only
+   * - ``aoi22``, ``oai22``
+     - ``AOI22x1``, ``OAI22x1`` (LVT)
+     - 1 each
+     - 23 and 969, x1 only
+   * - ``xor2``, ``xnor2``
+     - ``XOR2x2``, ``XNOR2x2`` (LVT)
+     - 1 each
+     - 363 XOR2x2 and 163 XNOR2x2, six x1
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - 27 BUFx2; the 53 BUFx24 drive reset and select nets of 104 to 493
+       loads, which no fix needs
+   * - ``dff_0``, ``dff_1``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - every flop is DFFHQNx1, whose scan twin this is
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - the block's low tie cell
+
+The count is 2% of release 1.1's 70,405 placed cells, 1,408.1, which is
+exactly 88 modules of 16, 1,408 cells. The ECO level's goals hold
+``cells_added`` to exactly 1,408.
+
+**Names.** Every spare instance is ``spare_MM_KIND``, with the module
+``MM`` from ``00`` to ``87`` and the kind from the table, and each module's
+tie net is ``spare_MM_tie_lo``. Every input of the 13 gates and the data,
+scan input and scan enable pins of both flops are on the tie net, and every
+output is open. The spares hold nothing, so they are on no scan chain.
+
+**Where the modules go.** The module centres follow the 15,021 core-clock
+registers (gated or not): a seeded k-means over their places, with each
+centre moved to the nearest permitted point, and registers beyond 18 um
+weighted until their cluster's centre comes within reach. A permitted point
+keeps 4 um from every zone below and has twice a module's area of fill
+within 3 um. The zones are:
+
+- every macro grown by its 2.16 um halo, and the hard placement blockages
+  over the macro channels and the row's ends;
+- the south port strip, the core rows from the core's south edge up to the
+  top of the highest cell on a ``spec_*`` port net, which holds the south
+  pins' input buffers (2.16 to 2.97 um);
+- the rows of the west and east port registers: in each row that holds a
+  register fed from a ``chain_*`` or ``ts_*`` input (west) or feeding such an
+  output (east), the span from the westmost to the eastmost of that side's
+  registers in the row.
+
+Every core-clock register then has a module within 20 um, the centre of its
+gates. A flop has M2 shapes across its whole height, so it needs fill that
+no released M2 wire crosses, which is far scarcer than fill clear of M1.
+Each module takes the nearest such places to its centre outside the zones,
+so its flops may lie farther out than its gates, and beside the macro row,
+where released M2 is densest, some registers have no spare flop within
+20 um.
+
+**Clocks.** A register with a tied clock is an unclocked register pin to
+timing, so each spare flop's clock pin joins a released leaf net. A
+permitted leaf drives only flip-flop clock pins, traces back to ``core_clk``
+through buffers and inverters alone, with no clock gate, and clocks no west
+or east port register and no fabric register. Each flop joins the nearest
+permitted leaf that has room, the flops farthest from any leaf first, and a
+leaf takes at most two spare flops. Without that limit the leaves beside the
+east end of the block, where the permitted leaves are sparse, gathered up to
+20 flops and their wires, and the registers on them saw their clock 26 ps
+later at SS. The leaves that gain a flop are routed again on M2 and M3,
+below the clock trunks, because routed up to M7 their new wires coupled into
+the trunks and moved the port registers' clock by 3 ps.
+
+**ECO stage.** The stage works on ECO 1's routed layout as make rebuilds
+it, and stops unless that DEF and its netlist match the checksums of the
+release 1.1 sign-off run. Then:
+
+1. every start instance is fixed, and a script marks the fill that released
+   M1 and V1 shapes cross, and the fill that released M2 crosses;
+2. fill is removed except where it is marked, or lies in a zone;
+3. the flops are added at their places and legalized, then the rest of the
+   fill that released M2 crosses is removed, and the gates are added around
+   each centre and legalized;
+4. the tie nets are made and each flop's clock pin joins its leaf;
+5. released fill goes back wherever no spare took its sites, and the gaps
+   that the spares left are filled anew;
+6. in a routing session of its own, every released net's wires become
+   special shapes that the router must keep clear of, the tie nets are
+   routed on M2 and M3, and then the leaves, again on M2 and M3, and the new
+   routes are spliced into the placed DEF.
+
+The router cannot move a released wire that shuts a spare pin in, and a
+wire that only just clears a pin can leave an end-of-line violation beside
+it. Where it reports either, the cells there and the rows beside them keep
+their fill, and the spares are placed and routed again, up to 16 rounds.
+Nothing is repaired, since no released path changes but through the leaves.
+
+**Targets.** The ECO level's goals are ``cells_moved`` 0,
+``cells_resized`` 0, ``cells_added`` 1,408, and ``nets_rerouted`` no more
+than the 88 tie nets and the leaves that gained a spare flop. The frozen
+check keeps the netlist, placement, pins, pin order and outline of release
+1.1, with the spares excepted by their prefix: a flop's clock pin is the
+spares' only connection to a released net.
+
+**Views.** The LEF and pin order are rebuilt and must equal release 1.0's.
+The leaves that gain a flop carry more load, so the registers on them see
+their clock a few picoseconds later, and the inputs that they capture
+(``spec_data``, ``spec_first``, ``spec_valid``, ``scan_in``) have setup and
+hold checks that differ from release 1.1's by more than the rebuilt
+tolerance. Release 1.2 therefore has Liberty views of its own, and the run
+record names the arcs that moved. A spare list (``views_1.2/rinjani_pke_spares.csv``)
+gives each spare's instance, master, module, place, orientation and, for a
+flop, its clock leaf.
+
+**Function and scan.** The spares cannot reach an output, so the ECO 2
+netlist is proved equal to release 1.1's patched RTL with them left out as
+unobservable. The project's floorplan and scan checks leave out a
+``spare_`` flop only while its outputs are open, and fail on a used spare
+that is on no chain, so a fix that uses a spare flop must stitch it into a
+chain.

@@ -5,7 +5,8 @@ Each new register must sit on the clock net of the released register that
 the change names as its neighbour, and that net must trace back through
 buffers and inverters to the same clock gate as the neighbour's, or to
 core_clk. It must never reach fabric_clk, and never be a net that clocks a
-register behind a west or east port (chain and timestamp ports).
+register behind a west or east port (chain and timestamp ports). A spare
+flop must trace to core_clk with no clock gate on the way.
 """
 
 import argparse
@@ -29,8 +30,12 @@ def is_repeater(master):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--netlist", required=True, help="the ECO'd block's netlist")
-    parser.add_argument("--change", required=True, help="the change report that names each new register's neighbour")
+    parser.add_argument("--change", help="the change report that names each new register's neighbour")
+    parser.add_argument("--spares", metavar="PREFIX",
+                        help="check instead every flop whose name starts with PREFIX, which must sit on an ungated core leaf")
     arguments = parser.parse_args()
+    if bool(arguments.change) == bool(arguments.spares):
+        parser.error("give either --change or --spares")
 
     ports, instances = read_netlist(arguments.netlist)
     driver = {}
@@ -43,12 +48,17 @@ def main():
                 loads[net].append((name, pin))
 
     new = []
-    for line in open(arguments.change):
-        match = re.match(r"new\s+(\S+)\s+\S+\s+beside\s+(\S+)", line)
-        if match:
-            new.append((match.group(1), match.group(2)))
-    if not new:
-        sys.exit(f"{arguments.change}: no new register is listed")
+    if arguments.change:
+        for line in open(arguments.change):
+            match = re.match(r"new\s+(\S+)\s+\S+\s+beside\s+(\S+)", line)
+            if match:
+                new.append((match.group(1), match.group(2)))
+        if not new:
+            sys.exit(f"{arguments.change}: no new register is listed")
+    spares = sorted(name for name, (master, pins) in instances.items()
+                    if arguments.spares and name.startswith(arguments.spares) and "CLK" in pins)
+    if arguments.spares and not spares:
+        sys.exit(f"{arguments.netlist}: no flop named {arguments.spares}*")
 
     def clock_root(net):
         """The clock gate or port that a clock net traces back to."""
@@ -145,6 +155,26 @@ def main():
         detail = "; ".join(problems) if problems else f"{instances[register][1]['CLK']} from {clock_root(instances[register][1]['CLK'])[1]}"
         print(f"{status:4} {register}: {detail}")
         failures += bool(problems)
+
+    # SPARE FLOPS
+    # A spare flop must hang on a leaf that core_clk reaches through buffers
+    # and inverters alone, so that a fix can use it on any enable.
+    for register in spares:
+        clock = instances[register][1]["CLK"]
+        root = clock_root(clock)
+        problems = []
+        if root == ("port", FABRIC_CLOCK):
+            problems.append("on the fabric tree")
+        elif root[0] == "gate":
+            problems.append(f"behind the clock gate {root[1]}")
+        elif root != ("port", CORE_CLOCK):
+            problems.append(f"traces to {root}, not to {CORE_CLOCK}")
+        if clock in port_clock_nets:
+            problems.append(f"{clock} also clocks a west or east port register")
+        print(f"{'FAIL' if problems else 'ok':4} {register}: " + ("; ".join(problems) if problems else f"{clock} from {root[1]}"))
+        failures += bool(problems)
+    if spares:
+        print(f"{len(spares)} spare flops checked")
 
     print("ECO CLOCK PINS " + ("FAIL" if failures else "PASS"))
     sys.exit(1 if failures else 0)

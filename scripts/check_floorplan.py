@@ -427,7 +427,23 @@ def main():
         chains.append(chain)
     result.check("scan/chains", not problems and len(chains) == SCAN_CHAINS,
                  "%d chains%s" % (len(chains), (", " + "; ".join(problems[:3])) if problems else ""))
-    result.check("scan/coverage", seen == flops, "%d of %d scan flops on a chain" % (len(seen), len(flops)))
+
+    # Spare flops hold nothing while their outputs are open, so they are left
+    # out of the count. Once a fix connects one, it must be on a chain.
+    spares = {n for n in flops if n.startswith("spare_")}
+    used = {}
+    for name in sorted(spares - seen):
+        outputs = [pin for pin in pins_of.get(name, {}) if pin in ("Q", "QN") or direction(name, pin) == "OUTPUT"]
+        if outputs:
+            used[name] = "%s on %s" % (outputs[0], pins_of[name][outputs[0]])
+    left_out = spares - seen - set(used)
+    counted = flops - left_out
+    detail = "%d of %d scan flops on a chain" % (len(seen), len(counted))
+    if spares:
+        detail += ", %d spare flops with open outputs left out" % len(left_out)
+    if used:
+        detail += ", used spares on no chain: %s" % " ".join("%s (%s)" % item for item in used.items())
+    result.check("scan/coverage", seen == counted, detail)
 
     fabric_chains = int(settings["fabric_chains"][0])
     mixed = []

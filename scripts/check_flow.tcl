@@ -111,16 +111,24 @@ foreach net [$block getNets] {
 if {$unrouted > 5} { fail "$unrouted nets in all are not routed" }
 puts "signal nets: $signal_nets, unrouted $unrouted"
 
+# A log may hold several routes: each one's last count before it ends is
+# what it left.
 set violations ""
+set left {}
 set handle [open $::env(CHECK_ROUTE_LOG)]
 foreach line [split [read $handle] "\n"] {
     regexp {Number of violations = (\d+)} $line -> violations
+    if {[string match "*Complete detail routing*" $line] && $violations ne ""} { lappend left $violations }
 }
 close $handle
 if {$violations eq ""} {
     fail "the router's log has no violation count"
-} elseif {$violations > 0 && ![listed "$::env(CHECK_NAME):routing"]} {
-    fail "the router left $violations violations"
+} else {
+    if {![llength $left]} { set left [list $violations] }
+    set violations [tcl::mathop::+ {*}$left]
+    if {$violations > 0 && ![listed "$::env(CHECK_NAME):routing"]} {
+        fail "the router left $violations violations"
+    }
 }
 puts "router violations: $violations"
 

@@ -55,6 +55,7 @@ COLOURS = {
     "clock tree": 0x202020,
     "other": 0x8c8c8c,
     "ECO cells": 0x000000,
+    "spare cells": 0x000000,
 }
 
 CLOCK_TREE = re.compile(r"^(clkbuf_|clkload\d|sram_clock_buffer_)")
@@ -329,7 +330,7 @@ def draw(args):
         shapes(group).insert(grown(footprint(by_name[name], sizes, dbu), minimum))
     marked_size = round(args.mark_pixels * pixel)
     for name in marked:
-        shapes("ECO cells").insert(grown(footprint(by_name[name], sizes, dbu), marked_size))
+        shapes(args.mark_label).insert(grown(footprint(by_name[name], sizes, dbu), marked_size))
 
     if args.wires:
         for net in nets:
@@ -348,7 +349,7 @@ def draw(args):
     # Legend
     counts = collections.Counter(groups.values())
     if marked:
-        counts["ECO cells"] = len(marked)
+        counts[args.mark_label] = len(marked)
     legend = [group for group in COLOURS if group in counts]
     height = round(15 * pixel)
     gap = round(8 * pixel)
@@ -411,6 +412,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--mark-new", metavar="START_DEF", help="mark the cells that this DEF does not hold")
     parser.add_argument("--mark-pixels", type=float, default=5)
+    parser.add_argument("--mark-label", choices=("ECO cells", "spare cells"), default="ECO cells")
     draw(parser.parse_args())
 
 

@@ -78,7 +78,8 @@ def main():
     arguments = parser.parse_args()
 
     cells, loads, drivers = read_netlist(arguments.netlist)
-    flops = sum(1 for master, _ in cells.values() if SCAN_FLOP.match(master))
+    flops = {name for name, (master, _) in cells.items() if SCAN_FLOP.match(master)}
+    on_chain = set()
     lengths, inverted, fabric = [], [], []
     failures = 0
     stitched = 0
@@ -105,6 +106,7 @@ def main():
                 broken = True
                 break
             visited.add(name)
+            on_chain.add(name)
             master, connections = cells[name]
             if connections.get("SE") is None or "QN" not in connections:
                 print("FAIL chain %d: flop %s has no scan enable or QN" % (chain, name))
@@ -127,8 +129,23 @@ def main():
         print("chain %2d: %5d flops on %s, %d buffers and inverters, %s" % (
             chain, length, "/".join(str(c) for c in clocks), buffers,
             "inverting" if inversions % 2 else "non-inverting"))
-    if stitched != flops:
-        print("FAIL chains hold %d of the netlist's %d scan flops" % (stitched, flops))
+
+    # Spare flops hold nothing while their outputs are open, so they are left
+    # out of the count. Once a fix connects one, it must be on a chain.
+    spares = {name for name in flops if name.lstrip("\\").startswith("spare_")}
+    left_out = set()
+    for name in sorted(spares - on_chain):
+        connections = cells[name][1]
+        used = [pin for pin in ("QN", "Q") if connections.get(pin)]
+        if used:
+            print("FAIL spare flop %s drives %s from %s but is on no chain" % (name, connections[used[0]], used[0]))
+            failures += 1
+        else:
+            left_out.add(name)
+    if spares:
+        print("%d spare flops with open outputs left out" % len(left_out))
+    if stitched != len(flops) - len(left_out):
+        print("FAIL chains hold %d of the netlist's %d scan flops" % (stitched, len(flops) - len(left_out)))
         failures += 1
     if failures:
         return 1

@@ -16,7 +16,7 @@ text = open(arguments.netlist).read()
 
 
 def statement(name):
-    match = re.search(r"\\" + re.escape(name) + r"\s*\(.*?\);", text, flags=re.S)
+    match = re.search(r"(?<=\s)\\?" + re.escape(name) + r"\s*\(.*?\);", text, flags=re.S)
     if not match:
         sys.exit(f"no instance {name}")
     return match

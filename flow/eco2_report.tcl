@@ -1,0 +1,15 @@
+source $::env(FLOW_DIR)/setup.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# TIMING AFTER THE ECO
+define_process_corner -ext_model_index 0 rc
+set spef $::env(FLOW_OUT)/eco2_after.spef
+extract_parasitics -ext_model_file $::env(FLOW_RCX_RULES)
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+report_stage eco2_after
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_OUT)/eco2_after_electrical.rpt
