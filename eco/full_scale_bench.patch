@@ -49,7 +49,7 @@
          result.position[i] = centroid(result, result.pixel[i]);
 --- a/tb/pke_tests.svh
 +++ b/tb/pke_tests.svh
-@@ -1371,3 +1371,276 @@
+@@ -1651,3 +1651,276 @@
      core_cycles(4);
      check_west_credit("mixed");
    endtask
@@ -352,8 +352,8 @@
 +  bit west_marked = 1'b0;      // west words carry bits 127 and 126
    bit east_hold = 1'b0;
    int east_rate = 100;
- 
-@@ -285,7 +291,14 @@
+   int east_grant = 0;         // credits returned one a cycle while the east side holds
+@@ -286,7 +292,14 @@
          spectrum_queue[1].line_start = 0;
        end
      end
@@ -369,7 +369,7 @@
  
      if (driver_stall > 0) begin
        driver_stall--;
-@@ -312,7 +325,7 @@
+@@ -313,7 +326,7 @@
      chain_in_data = random.word128();
      if (west_enable && core_rst_n && core_was_high && west_credit > 0 && west_budget > 0 && random.chance(west_rate)) begin
        chain_in_valid = 1'b1;
@@ -378,7 +378,7 @@
        west_budget--;
      end
  
-@@ -395,6 +408,8 @@
+@@ -405,6 +418,8 @@
      inflight[expected.point]--;
      reserved--;
      words_checked++;
@@ -387,7 +387,7 @@
      if (chain_out_data[126]) event_time[1] = $realtime;
      if (chain_out_data[127]) event_time[2] = $realtime;
      if (west_arrival.size() > 0 && west_arrival[0] <= core_cycle - 6)
-@@ -1401,6 +1416,7 @@
+@@ -1415,6 +1430,7 @@
        "fabric_reset": test_fabric_reset();
        "resets":       test_resets();
        "mixed":        test_mixed();

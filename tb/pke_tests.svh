@@ -115,6 +115,7 @@
     pke_config_t config_value;
     pke_result result;
     int pixels [$];
+    int lower_pixel;
     points = '{0, 1};
     unity = '{40, 42, 43};
     start_up(points, unity);
@@ -197,6 +198,32 @@
     spectrum.raw[194] = 300;
     expect_peaks(spectrum, config_value, '{44, 80, 173, 193}, 0, "flank steps");
     send(spectrum, "flank steps");
+
+    note("peaks", "a falling flank over two whole beats after a peak at pixel 47");
+    spectrum = flat(40, 30);
+    spectrum.raw[44] = 1000;
+    spectrum.raw[45] = 1500;
+    spectrum.raw[46] = 2500;
+    spectrum.raw[47] = 3600;
+    for (int i = 0; i < 2 * LANES; i++) spectrum.raw[48 + i] = 12'(3500 - 40 * i);
+    expect_peaks(spectrum, config_value, '{47}, 0, "falling flank");
+    send(spectrum, "falling flank over beats 3 and 4");
+
+    // Lane k - 1 can never qualify together with lane k, because only one of two neighbours is a local maximum. The
+    // two heights differ, so that a centroid taken at the wrong one of them differs too.
+    note("peaks", "two qualifying pixels in one beat, in lane k and a random lane below k - 1");
+    for (int first = 2; first < LANES; first += 4) begin
+      spectrum = flat(40, 30);
+      pixels.delete();
+      for (int k = first; k < first + 4 && k < LANES; k++) begin
+        lower_pixel = LANES * (4 * (k - first) + 1) + random.range(0, k - 2);
+        spectrum.raw[lower_pixel] = 500;
+        spectrum.raw[LANES * (4 * (k - first) + 1) + k] = 300;
+        pixels.push_back(lower_pixel);
+      end
+      expect_peaks(spectrum, config_value, pixels, 0, "two in a beat");
+      send(spectrum, $sformatf("two qualifying pixels in one beat, lanes %0d to %0d", first, first + 3));
+    end
 
     note("peaks", "a fifth and sixth qualifying peak set the overflow bit, a second one in the fourth's beat does not");
     spectrum = flat(40, 30);
@@ -416,8 +443,112 @@
     end
     note("threshold", $sformatf("%0d of 64 such spectra have the product aimed", aimed));
     if (aimed != 64) fail("bench error: some lane has no raw value with the aimed product");
+
+    note("threshold", "in every lane n of 49152 or more with a fraction of 192 or more, then the exact pairs");
+    high_calibration(51);
+    load_point(51);
+    set_config(START_THRESHOLD, 0);
+    set_config(FLOOR, 0);
+    for (int group = 0; group < 2; group++) begin
+      set_config(FRACTION, random.range(192, 232));
+      for (int lane = 0; lane < LANES; lane++)
+        send(exact_spectrum(51, lane, 1'b0, 0, random.range(3400, 4094)), "high fraction product");
+      wait_drain("high fraction products");
+    end
+
+    note("threshold", "in every lane a gain product one above or one below a multiple of 4096, beside a pixel one step away");
+    set_config(FRACTION, 0);
+    for (int set = 0; set < 2; set++) begin
+      boundary_calibration(49 + set, set);
+      load_point(49 + set);
+      for (int index = 0; index < BEATS; index++)
+        send(boundary_spectrum(49 + set, set, index), "gain product at a boundary");
+      wait_drain("gain products at a boundary");
+    end
     configure(16'h0400, 16'h0100, 8'h80, 0);
   endtask
+
+  // Gains from 3.75 to 4.0 take the normalized value near its top, with every threshold below it reachable.
+  function automatic void high_calibration(int point);
+    for (int i = 0; i < PIXELS; i++) begin
+      desired.dark[point][i] = 16'(random.range(0, 40));
+      desired.gain[point][i] = 16'(random.range(16'hF000, 16'hFFFF));
+    end
+    random.realistic_coefficients(desired, point);
+  endfunction
+
+  // A difference d and an odd gain g with d x g one above a multiple of 4096 (or one below it) put n on a rounding
+  // boundary of the gain product, where a lost one (or an extra one) anywhere in its compression tree moves n. Each
+  // such pixel has a neighbour of n - 1 on its right (or n + 1 on its left), so that a moved n moves the local
+  // maximum by one pixel. Beat b holds four of them, four lanes apart, and one spectrum takes one from each of four
+  // beats. The lane order keeps every neighbour off the pixels of other tests.
+  int boundary_pixel [2][BEATS][4];
+  int boundary_neighbour [2][BEATS][4];
+  int boundary_raw [2][BEATS][4];
+
+  function automatic int inverse_4096(int value);
+    for (int candidate = 1; candidate < 4096; candidate += 2)
+      if ((candidate * value) % 4096 == 1) return candidate;
+    return -1;
+  endfunction
+
+  function automatic void boundary_calibration(int point, int set);
+    int first_lane;
+    int pixel;
+    bit below;
+    int gain_value;
+    int difference;
+    int amplitude;
+    int target;
+    for (int i = 0; i < PIXELS; i++) begin
+      desired.dark[point][i] = 0;
+      desired.gain[point][i] = 16'h4000;
+    end
+    for (int b = 0; b < BEATS; b++) begin
+      first_lane = b % 8 < 4 ? b % 4 : 3 - b % 4;
+      for (int s = 0; s < 4; s++) begin
+        pixel = LANES * b + first_lane + 4 * s;
+        below = (s % 2 == 1) ^ (set == 1);
+        boundary_pixel[set][b][s] = -1;
+        if (pixel < 2 || pixel > PIXELS - 3) continue;
+        do begin
+          gain_value = 4 * random.range(0, 16383) + 2 * ((b + s) % 2) + 1;
+          difference = inverse_4096(gain_value);
+          if (below) difference = 4096 - difference;
+          amplitude = (difference * gain_value) >> 12;
+          target = below ? amplitude + 1 : amplitude - 1;
+        end while (difference > 4094 || amplitude < 2 || target > 65503);
+        boundary_pixel[set][b][s] = pixel;
+        boundary_neighbour[set][b][s] = below ? pixel - 1 : pixel + 1;
+        boundary_raw[set][b][s] = difference;
+        desired.gain[point][pixel] = 16'(gain_value);
+        desired.gain[point][boundary_neighbour[set][b][s]] = 16'((target * 4096 + 4093) / 4094);
+      end
+    end
+    random.realistic_coefficients(desired, point);
+  endfunction
+
+  // The neighbour's raw 4094 gives exactly its target with the gain set above.
+  function automatic pke_spectrum boundary_spectrum(int point, int set, int index);
+    pke_spectrum spectrum;
+    pke_result result;
+    int pixels [$];
+    int s;
+    spectrum = new(point);
+    s = index / 4;
+    for (int b = index % 4; b < BEATS; b += 4) begin
+      if (boundary_pixel[set][b][s] < 0) continue;
+      spectrum.raw[boundary_pixel[set][b][s]] = 12'(boundary_raw[set][b][s]);
+      spectrum.raw[boundary_neighbour[set][b][s]] = 12'd4094;
+      pixels.push_back(boundary_neighbour[set][b][s] < boundary_pixel[set][b][s] ? boundary_neighbour[set][b][s]
+                                                                                   : boundary_pixel[set][b][s]);
+    end
+    result = model.evaluate(spectrum, current_config(), 0);
+    if (result.count != pixels.size()) fail({"bench error: boundary spectrum gives ", result.describe()});
+    foreach (pixels[i]) if (i < result.count && result.pixel[i] != pixels[i])
+      fail({"bench error: boundary spectrum gives ", result.describe()});
+    return spectrum;
+  endfunction
 
   // Gain 0.25 in beat 2 gives n = r - d, so every amplitude up to about 4000 is reachable there, and gains up to
   // 0.5 later reach every threshold up to about 1000.
@@ -746,6 +877,16 @@
     ahb_access(1'b1, 12'h024, 32'h0000_0111, value, response, 3'd2, NONSEQ, 1'b0);
     if (response != OKAY) fail("unselected transfer to an unlisted offset answered ERROR");
     expect_register(START_THRESHOLD, 32'h0000_0ABC, "START_THRESHOLD after IDLE, BUSY and unselected writes");
+
+    // The second write meets the first still on its way to the core. Once CONFIG_PENDING has read 0 no write is left
+    // outside the core, so it must keep reading 0.
+    note("registers", "two configuration writes back to back, then STATUS read in every cycle");
+    for (int i = 0; i < 8; i++) begin
+      fabric_cycles(random.range(0, 3));
+      core_cycles(random.range(0, 3));
+      watch_config_pending(i % 2 == 0 ? START_THRESHOLD : FRACTION, random.next(), FLOOR, random.next());
+    end
+    wait_config("writes under a STATUS watch", 1'b0);
     configure(16'h0400, 16'h0100, 8'h80, 3);
 
     note("registers", "staged writes and reads of every target, random words in every macro, MEM_COMMAND readback, targets 10 to 15 answer ERROR");
@@ -932,6 +1073,55 @@
     if (readback !== value) fail($sformatf("read right behind a write of %h to %h returned %h", value, address, readback));
   endtask
 
+  task automatic watch_config_pending(logic [11:0] first, logic [31:0] first_value, logic [11:0] second,
+                                      logic [31:0] second_value);
+    localparam int READS = 40;
+    int cleared;
+    int reads;
+    @(negedge fabric_clk);
+    ahb_hsel = 1'b1;
+    ahb_haddr = first;
+    ahb_htrans = NONSEQ;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    do @(posedge fabric_clk); while (ahb_hreadyout !== 1'b1);
+    @(negedge fabric_clk);
+    ahb_haddr = second;
+    ahb_hwdata = first_value;
+    do @(posedge fabric_clk); while (ahb_hreadyout !== 1'b1);
+    if (ahb_hresp !== 1'b0) fail($sformatf("write to %h did not answer OKAY", first));
+    shadow_write(first, first_value);
+    @(negedge fabric_clk);
+    ahb_haddr = STATUS;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = second_value;
+    do @(posedge fabric_clk); while (ahb_hreadyout !== 1'b1);
+    if (ahb_hresp !== 1'b0) fail($sformatf("write to %h did not answer OKAY", second));
+    shadow_write(second, second_value);
+    ahb_done_time = $realtime;
+
+    cleared = -1;
+    for (reads = 0; reads < READS; reads++) begin
+      @(negedge fabric_clk);
+      if (reads == READS - 1) ahb_idle();
+      do @(posedge fabric_clk); while (ahb_hreadyout !== 1'b1);
+      if (ahb_hresp !== 1'b0 || $isunknown(ahb_hrdata[9:8])) begin
+        fail("STATUS read behind configuration writes did not answer OKAY");
+        break;
+      end
+      if (ahb_hrdata[9] === 1'b0 && cleared < 0) cleared = reads;
+      if (ahb_hrdata[9] === 1'b1 && cleared >= 0) begin
+        fail($sformatf("CONFIG_PENDING read 1 in read %0d after writes to %h and %h, and 0 in read %0d", reads, first,
+                       second, cleared));
+        break;
+      end
+    end
+    if (reads == READS && cleared < 0)
+      fail($sformatf("CONFIG_PENDING still reads 1 %0d cycles after writes to %h and %h", READS, first, second));
+    if (reads < READS) ahb_idle();
+    if (cleared >= 0 && reads == READS) commit_config();
+  endtask
+
   // RESULT CHAIN
   task automatic test_chain();
     int points [$];
@@ -967,6 +1157,22 @@
     core_cycles(150);
     east_hold = 1'b0;
     check_west_credit("held chain");
+
+    // A local word takes the merge register only with a credit to spare. Otherwise it could wait there for credit
+    // with a west word behind it.
+    note("chain", "east credit returned one to four at a time to waiting local words, then a west word: west first");
+    east_hold = 1'b1;
+    west_budget = 0;
+    for (int i = 0; i < 14; i++) send_realistic(i % 4, 1, "local words under trickled credit");
+    core_cycles(300);
+    for (int grant = 1; grant <= 4; grant++) begin
+      east_grant = grant;
+      core_cycles(grant + 3);
+      west_budget = 1;
+      core_cycles(16);
+    end
+    east_hold = 1'b0;
+    check_west_credit("trickled credit");
 
     note("chain", "east credit returned at random while west words stream in");
     east_rate = 30;
@@ -1149,6 +1355,8 @@
     realtime duration;
     int sweep;
     int address;
+    int targets [$];
+    bit sweep_done;
     bit aborted;
     pke_spectrum spectrum;
     points = '{0, 1, 2, 3};
@@ -1195,6 +1403,16 @@
     wait_ready("the second fabric reset");
     traffic_check(0, "after the second fabric reset");
 
+    // The slave waits until it sees the core's state again, so the running core must not be refused.
+    note("fabric_reset", "a staged read in the first fabric cycle after the reset, with the core running");
+    targets = '{0, 3, 6, 8, 9};
+    foreach (targets[i]) begin
+      pulse_fabric_reset(FABRIC_RESET_CYCLES);
+      address = targets[i] < 8 ? 4 * i + 1 : (targets[i] == 8 ? 8 * 1 + 3 : 8 * (40 - 32) + 5);
+      first_cycle_staged_read(targets[i], address);
+      wait_ready("a staged read after the fabric reset");
+    end
+
     note("fabric_reset", "a fabric reset in each cycle of a staged write of a word in use");
     address = 0;
     word = model.calibration_word(0, address);
@@ -1217,6 +1435,43 @@
       wait_drain("fabric reset during a staged write");
     end
 
+    // The mapper takes the bank of a staged access some cycles after the crossing has taken the command, and later
+    // still when a peak of the same bank needs the macro, while the fabric reset clears the command registers.
+    // Starts one fabric cycle apart move the reset over the phases of the core clock, and four peaks a spectrum
+    // keep the macro busy.
+    note("fabric_reset", "a fabric reset in each cycle of a staged coefficient write under peak traffic, other macros unchanged");
+    address = 8 * (40 - 32) + 5;
+    memory_write(8, address, {128'd0, random.word128()});
+    memory_write(0, address, {random.word128(), random.word128()});
+    word = {128'd0, model.coefficient_word(1, address)};
+    sweep_done = 1'b0;
+    fork
+      while (!sweep_done) begin
+        throttle(2);
+        spectrum = flat(40, 30);
+        for (int k = 0; k < 4; k++)
+          spectrum.raw[LANES * (4 * k + random.range(0, 3)) + random.range(2, 13)] = 12'(random.range(400, 900));
+        send(spectrum, "peaks under fabric resets");
+      end
+      begin
+        for (int phase = 0; phase < 8; phase++)
+          for (int delay = 0; delay < 6; delay++) begin
+            load_mem_data(word, 4, aborted);
+            fabric_cycles(phase);
+            fork
+              ahb_access(1'b1, MEM_COMMAND, 32'h8000_0009 | (32'(address) << 8), value, response);
+              fabric_reset_after($realtime + 1ps, delay);
+            join
+            wait_ready("a fabric reset during a staged coefficient write");
+            memory_check(8, address, "coefficient macro 0 beside a write under a fabric reset");
+            memory_check(0, address, "calibration macro 0 beside a write under a fabric reset");
+          end
+        sweep_done = 1'b1;
+      end
+    join
+    wait_drain("fabric resets during staged coefficient writes");
+    memory_check(9, address, "coefficient macro 1 after fabric resets during its writes");
+
     note("fabric_reset", "a fabric reset in each cycle of a configuration update, then the core uses the reset value");
     start = $realtime;
     write_register(START_THRESHOLD, 16'h0600);
@@ -1236,6 +1491,31 @@
     west_enable = 1'b0;
     traffic_check(3, "after the sweeps");
     check_west_credit("fabric reset");
+  endtask
+
+  task automatic first_cycle_staged_read(int target, int address);
+    logic [31:0] command;
+    logic [31:0] value;
+    bit [255:0] word;
+    bit [255:0] expected;
+    int response;
+    command = (32'(address) << 8) | 32'(target);
+    ahb_access(1'b1, MEM_COMMAND, command, value, response, 3'd2, NONSEQ, 1'b1, 1'b1);
+    if (response != OKAY) begin
+      fail($sformatf("staged read of target %0d in the first cycle after the fabric reset answered %s", target,
+                     response == ERROR ? "ERROR" : "nothing"));
+      return;
+    end
+    shadow_write(MEM_COMMAND, command);
+    for (int i = 0; i < 8; i++) begin
+      read_register(MEM_DATA + 12'(4 * i), value);
+      word[32*i +: 32] = value;
+      reg_mem_data[i] = value;
+    end
+    expected = target < 8 ? model.calibration_word(target, address) : {128'd0, model.coefficient_word(target - 8, address)};
+    if (word !== expected)
+      fail($sformatf("staged read in the first cycle after the fabric reset: target %0d address %0d reads %h, expected %h",
+                     target, address, word, expected));
   endtask
 
   // BOTH RESETS

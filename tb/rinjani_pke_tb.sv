@@ -256,6 +256,7 @@ module rinjani_pke_tb;
   int west_budget = 0;
   bit east_hold = 1'b0;
   int east_rate = 100;
+  int east_grant = 0;         // credits returned one a cycle while the east side holds
 
   function automatic void enqueue(pke_spectrum spectrum);
     if (spectrum.point == 0 && !spectrum.stray) spectrum.line_start = 1;
@@ -317,7 +318,11 @@ module rinjani_pke_tb;
     end
 
     chain_out_credit = 1'b0;
-    if (core_rst_n && core_was_high && east_returns > 0 && !east_hold && random.chance(east_rate)) begin
+    if (core_rst_n && core_was_high && east_returns > 0 && east_hold && east_grant > 0) begin
+      chain_out_credit = 1'b1;
+      east_returns--;
+      east_grant--;
+    end else if (core_rst_n && core_was_high && east_returns > 0 && !east_hold && random.chance(east_rate)) begin
       chain_out_credit = 1'b1;
       east_returns--;
     end
@@ -377,6 +382,11 @@ module rinjani_pke_tb;
     if (chain_out_valid !== 1'b0) fail({"chain_out_valid is not low", cycle});
     if (chain_in_credit !== 1'b0) fail({"chain_in_credit is not low", cycle});
     if (ts_out_strobe !== 1'b0) fail({"ts_out_strobe is not low", cycle});
+
+    // The reset clears the result chain and the timestamp stages, and both ports come straight from their last
+    // registers.
+    if (chain_out_data !== '0) fail($sformatf("chain_out_data is %h, not 0,%s", chain_out_data, cycle));
+    if (ts_out !== '0) fail($sformatf("ts_out is %h, not 0,%s", ts_out, cycle));
   endfunction
 
   // RESULT CHAIN MONITOR
@@ -766,6 +776,8 @@ module rinjani_pke_tb;
         return;
       end
       if (ahb_hreadyout === 1'b1) break;
+      if (previous_error)
+        fail($sformatf("hresp high in a wait state at address %h that did not end in ERROR", request_address));
       previous_error = ahb_hresp === 1'b1;
       ahb_waits++;
     end
@@ -775,6 +787,8 @@ module rinjani_pke_tb;
     if (ahb_hresp !== 1'b0 && ahb_hresp !== 1'b1) fail($sformatf("hresp unknown at address %h", request_address));
     if (result_response == ERROR && !previous_error)
       fail($sformatf("ERROR at address %h without its first cycle (hresp high, hreadyout low)", request_address));
+    if (result_response == OKAY && previous_error)
+      fail($sformatf("OKAY at address %h after a wait state with hresp high", request_address));
     if (result_response == OKAY && !request_write && $isunknown(result_rdata))
       fail($sformatf("hrdata unknown at address %h", request_address));
   endtask
