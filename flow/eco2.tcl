@@ -42,7 +42,7 @@ while {[gets $plan line] >= 0} {
 close $plan
 if {[llength $modules] != $::env(ECO2_MODULES)} { error "[llength $modules] modules planned, not $::env(ECO2_MODULES)" }
 if {![llength $leaves]} { error "the plan names no leaf net" }
-set spare_flops_per_leaf 2
+set spare_flops_per_leaf 4
 
 # SITES TO AVOID
 # The plan's zones, and boxes where an earlier round left a spare pin that
@@ -168,10 +168,10 @@ check_placement
 
 # SPARE CLOCKS
 # Each flop joins the nearest permitted leaf that has room, the flops
-# farthest from any leaf first. A leaf takes at most the two flops of one
-# module, because where the permitted leaves are sparse the nearest one
-# would otherwise gather a dozen flops and their wires, and its registers
-# would see the load.
+# farthest from any leaf first. A leaf takes at most four spare flops,
+# because where the permitted leaves are sparse the nearest one would
+# otherwise gather a dozen flops and their wires, and its registers would
+# see the load.
 proc pin_places {net} {
     set places {}
     foreach iterm [$net getITerms] {

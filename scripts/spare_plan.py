@@ -5,7 +5,7 @@ import os
 import random
 import sys
 from bisect import bisect_right
-from collections import Counter
+from collections import Counter, defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import spare_rules  # noqa: E402
@@ -257,8 +257,8 @@ def main():
     # FLOP PLACES
     # A spare flop has M2 shapes across its whole height, so it needs fill
     # clear of released M2, which is far scarcer than fill clear of M1. Each
-    # module takes the nearest such places to its centre that are left, and
-    # its gates then gather around the centre.
+    # module takes the places left that are nearest to its centre and to a
+    # permitted leaf together, and its gates then gather around the centre.
     order = sorted(range(len(centres)), key=lambda index: (round(centres[index][0] / 20), centres[index][1]))
     flop_kinds = [kind for kind in MODULE_CELLS if MODULE_CELLS[kind] == MODULE_CELLS["dff_0"]]
     places = []
@@ -271,15 +271,43 @@ def main():
                 places.append((x, y))
     if len(places) < len(flop_kinds) * len(centres):
         sys.exit(f"only {len(places)} places clear of released M2 for the spare flops")
+    # A flop's clock wire runs to its leaf on M2 and M3, whose resistance
+    # slows the edge at the flop, so a place is also judged by its distance
+    # to the nearest register on a permitted leaf.
+    bucket = 5.0
+    sinks = defaultdict(list)
+    for net in permitted:
+        for name, pin in design.loads[net]:
+            if pin == "CLK" and name in layout.components:
+                x, y = box_centre(cell_box(layout, masters, name))
+                sinks[(int(x // bucket), int(y // bucket))].append((x, y))
+
+    def leaf_distance(x, y):
+        column, row = int(x // bucket), int(y // bucket)
+        best = math.inf
+        for ring in range(0, 80):
+            if (ring - 1) * bucket > best:
+                break
+            for i in range(column - ring, column + ring + 1):
+                for j in range(row - ring, row + ring + 1):
+                    if max(abs(i - column), abs(j - row)) != ring:
+                        continue
+                    for sx, sy in sinks.get((i, j), ()):
+                        best = min(best, abs(sx - x) + abs(sy - y))
+        return best
+
+    to_leaf = [leaf_distance(x + 0.675, y + 0.135) for x, y in places]
     taken = set()
     flops = {}
     for index in order:
         cx, cy = centres[index]
-        ranked = sorted(range(len(places)), key=lambda place: math.hypot(places[place][0] - cx, places[place][1] - cy))
+        ranked = sorted(range(len(places)), key=lambda place: math.hypot(places[place][0] - cx, places[place][1] - cy)
+                        + to_leaf[place])
         chosen = [place for place in ranked if place not in taken][:len(flop_kinds)]
         taken.update(chosen)
         flops[index] = chosen
 
+    leaf_wire = sorted(to_leaf[place] for chosen in flops.values() for place in chosen)
     flops = {index: [places[place] for place in chosen] for index, chosen in flops.items()}
 
     # PLAN
@@ -318,6 +346,8 @@ def main():
           f"largest {spread[-1]:.2f} um, {len(places)} places clear of released M2 outside the zones")
     spots = [spot for chosen in flops.values() for spot in chosen]
     flop_distances = [min(math.hypot(x - fx, y - fy) for fx, fy in spots) for x, y in points]
+    print(f"flops to the nearest register on a permitted leaf: median {leaf_wire[len(leaf_wire) // 2]:.2f} um, "
+          f"largest {leaf_wire[-1]:.2f} um, along x and y")
     print(f"distance to nearest spare flop: largest {max(flop_distances):.2f} um, over {arguments.reach:g} um: "
           f"{sum(distance > arguments.reach for distance in flop_distances)}")
     print("modules per region: " + ", ".join(f"{name} {count}" for name, count in sorted(regions.items())))

@@ -20,6 +20,8 @@ except = ["spare_*"]
 reason = "the spare cells and their tie nets are new; they connect to the released netlist only through the spare flops' clock pins"
 
 # ECO TARGETS
+# Exactly the planned 88 modules of 16 spares, and no released cell moved or
+# resized (specification, "Release 1.2: spare cells").
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -32,6 +34,12 @@ max = 0
 figure = "cells_added"
 min = 1408
 max = 1408
+
+# The 88 tie nets and the 69 leaves that gained a spare flop, which the
+# stage lists in eco2_ties.txt and eco2_leaves.txt. No other net is routed.
+[[goal]]
+figure = "nets_rerouted"
+max = 157
 
 # RELEASED VIEWS
 # The abstract and pin order are release 1.0's. The Liberty views and the
