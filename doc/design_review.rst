@@ -410,3 +410,75 @@ The reader also found three gaps in the contract, now closed: only local
 words set ``STATUS.SATURATED`` and ``OVERFLOW``, the ``ID`` register is the
 same in both releases, and a clipped spectrum with no accepted peak has bit
 127 set with valid flags 0000.
+
+Release 1.2 (ECO 2)
+-------------------
+
+The spare cell plan was read against the requirements, the plan's ECO 2
+section, this specification and the ECO 1 records before the stage was
+written (S1 to S6). Counts use release 1.1's 70,405 placed cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - 176 spare flops with their clock pins tied low are unclocked
+       register pins: the flow check fails on the warning, and the sign-off
+       command's ``constrained`` item in every mode.
+     - high
+     - Each spare flop's clock pin joins the nearest ungated core leaf that
+       clocks no port or fabric register, with at most four spare flops a
+       leaf; data, scan input and scan enable stay tied. Those leaves are
+       routed again and the clock tree is measured again.
+     - ECO 2 level ``constrained`` and ``clocks``; ``make check-eco2-flow``;
+       clock tree check in ``make eco2-checks``; ``make
+       check-eco2-clock-pins`` on every spare clock pin
+   * - S2
+     - The ECO 2 start is ECO 1's layout as make rebuilds it; with its
+       derivation script and design description unlocked, a changed change
+       list gives 1.2 on a 1.1 that the chip does not hold.
+     - high
+     - ECO 1's patch, derivation script, design description and stage script
+       are locked, and the ECO 2 stage stops unless the rebuilt ECO 1 DEF and
+       netlist match the checksums of the release 1.1 sign-off run.
+     - ``--only lock`` in CI; ``make test-eco2-start``, which changes one
+       coordinate of the start DEF and must see the stage stop
+   * - S3
+     - Keeping ``logic`` and the planned goals lets a released inverter be
+       resized in place unseen (INVxp33 and INVx1 have the same width).
+     - high
+     - The frozen table keeps ``netlist``, with the spares excepted by their
+       prefix, and the goals add ``cells_resized`` 0.
+     - ECO 2 level ``frozen`` and ``goals``
+   * - S4
+     - The floorplan check fails ``scan/coverage`` and the chain script
+       stops on 176 spare flops that are on no chain; leaving out every
+       ``spare_`` flop would also pass a used spare that is on no chain.
+     - medium
+     - Both scripts leave out a ``spare_`` flop only while its outputs are
+       open, and fail on a used spare off every chain.
+     - floorplan check and scan shift on the 1.2 layout; ``make
+       test-check-eco2-scan`` (a stitched spare passes, one with its output
+       connected must fail both scripts)
+   * - S5
+     - A module beside a port register's leaf invites a later fix to hang a
+       flop there, which shifts the port registers' latency that the views
+       and the neighbour's chain timing assume.
+     - medium
+     - Spare flops join a permitted leaf now, modules keep out of the port
+       register rows, and the spare list names each flop's leaf.
+     - ``make check-eco2-clock-pins`` with three must-fail copies (a port
+       register's leaf, a gated leaf, a fabric leaf); spare check rule (g)
+   * - S6
+     - A module of 16 cells against a count of about a dozen; a goal on
+       ``cells_added`` needs one figure.
+     - low
+     - 88 modules of 16, 1,408 cells, fixed in the specification.
+     - ECO 2 level ``goals`` (``cells_added`` 1,408 as minimum and
+       maximum); spare check rule (a)

@@ -259,3 +259,65 @@ test patterns must be generated again for these chain lengths:
 Software that masks ``IRQ_ENABLE`` bit 2 for a sensor with a pixel stuck at
 4095 needs no other change. The ``ID`` register reads the same in both
 releases.
+
+Release 1.2
+-----------
+
+Release 1.2 adds 1,408 spare cells to the routed release 1.1 block, in 88
+modules of 16, for fixes made in the metal and via layers alone. The
+function is release 1.1's. No released cell moved, and the outline, pins and
+pin order are release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.2
+   * - LEF, pin order
+     - kept: rebuilt from the 1.2 block and equal to release 1.0's byte for
+       byte
+   * - GDS
+     - taken again (``make eco2-gds``)
+   * - Liberty at SS, TT and FF
+     - taken again (``views_1.2/``): the leaves that gained a spare flop
+       clock the ``spec_data`` capture registers a few picoseconds later,
+       which moves those inputs' setup and hold checks (the ECO 2 run
+       record lists the arcs); the ``chain_*`` and ``ts_*`` arcs are
+       unchanged
+   * - netlist, SPEF, SDC
+     - taken again (``make eco2-views``); the SDC is the same
+   * - RTL model
+     - release 1.1's patched RTL, unchanged
+   * - spare list
+     - new: ``views_1.2/rinjani_pke_spares.csv``
+
+The spares are on no scan chain, so the chains and their lengths are
+release 1.1's and its test patterns stand. The spare flops capture a tied
+0 on every ``core_clk`` edge and drive nothing.
+
+**Spare list.** One row for each spare: instance, master, module, the
+lower left corner in um, orientation and, for a flop, the clock leaf net
+that it joins. A module has two NAND2, two NOR2 and two inverters, one each
+of AOI21, OAI21, AOI22, OAI22, XOR2, XNOR2 and buffer, two scan flops
+(SDFHx1, output QN only) and its tie cell. Every core-clock register has a
+module's gates within 20 um. A spare flop needs fill that no released M2
+wire crossed, so the flops lie up to 31 um from their module's gates, and
+beside the macro row some registers are up to 38 um from the nearest spare
+flop.
+
+**Using a spare gate.** Every input of a spare is on its module's tie net
+``spare_MM_tie_lo`` and every output is open. A fix cuts the inputs that it
+needs off the tie net, wires them to its nets, and wires the output to the
+net it drives; unused inputs stay tied. The tie nets run on M2 and M3 inside
+their module, so a cut there touches no released wire.
+
+**Using a spare flop.** Each spare flop is already clocked by an ungated
+``core_clk`` leaf that clocks no west or east port register and no fabric
+register, named in the spare list, so a fix needs no new clock wire. Its
+clock arrives as that leaf's registers' does, plus the wire to the flop. A
+fix wires D, and must also take SE from the nearest ``scan_en`` net and put
+the flop into a core chain (SI from the flop ahead of it, QN to the scan
+input of the next): the project's floorplan and scan checks fail on a used
+spare flop that is on no chain, and the chain lengths then change for the
+test patterns. A register that needs a gated clock takes its enable as a
+data-path hold through spare gates instead, since no spare is a clock gate.

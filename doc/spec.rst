@@ -808,12 +808,15 @@ permitted leaf drives only flip-flop clock pins, traces back to ``core_clk``
 through buffers and inverters alone, with no clock gate, and clocks no west
 or east port register and no fabric register. Each flop joins the nearest
 permitted leaf that has room, the flops farthest from any leaf first, and a
-leaf takes at most two spare flops. Without that limit the leaves beside the
-east end of the block, where the permitted leaves are sparse, gathered up to
-20 flops and their wires, and the registers on them saw their clock 26 ps
-later at SS. The leaves that gain a flop are routed again on M2 and M3,
-below the clock trunks, because routed up to M7 their new wires coupled into
-the trunks and moved the port registers' clock by 3 ps.
+leaf takes at most four spare flops. Without that limit the leaves beside
+the east end of the block, where the permitted leaves are sparse, gathered
+up to 20 flops and their wires, and the registers on them saw their clock
+26 ps later at SS. With a limit of two, flops went to leaves up to 62 um
+away, whose wires slowed the clock edge at the flop past the sign-off
+command's 60 ps at TT. The leaves that gain a flop are routed again on M2
+and M3, below the clock trunks, because routed up to M7 their new wires
+coupled into the trunks and moved the port registers' clock by 3 ps. The
+ECO 2 run record gives the runs behind these figures.
 
 **ECO stage.** The stage works on ECO 1's routed layout as make rebuilds
 it, and stops unless that DEF and its netlist match the checksums of the
@@ -841,10 +844,14 @@ Nothing is repaired, since no released path changes but through the leaves.
 
 **Targets.** The ECO level's goals are ``cells_moved`` 0,
 ``cells_resized`` 0, ``cells_added`` 1,408, and ``nets_rerouted`` no more
-than the 88 tie nets and the leaves that gained a spare flop. The frozen
-check keeps the netlist, placement, pins, pin order and outline of release
-1.1, with the spares excepted by their prefix: a flop's clock pin is the
-spares' only connection to a released net.
+than the 88 tie nets and the leaves that gained a spare flop, 157 in all.
+The sign-off command counts as rerouted every net whose wires differ from
+the start DEF's, and on the stage's layout that is exactly the 88 tie nets
+and the 69 leaves that the stage lists (ECO 2 run record, the final stage).
+The frozen check keeps the netlist, placement, pins, pin order and outline
+of release 1.1, with the spares excepted by their prefix: a flop's clock pin
+is the spares' only connection to a released net, and the check reports no
+leaf net apart from them.
 
 **Views.** The LEF and pin order are rebuilt and must equal release 1.0's.
 The leaves that gain a flop carry more load, so the registers on them see
