@@ -278,3 +278,53 @@ after it. Area is standard cells by LEF, macros apart (26,089 um2).
      - 0 router, deck pass
      - not recorded
      - release_1_1
+   * - ECO 2, nearest leaf, plain ECO route
+     - before b19f84f
+     - sign-off (ECO 2 level)
+     - +27.2
+     - 0
+     - +2.0
+     - none
+     - 0 router; released wires moved by the router
+     - 1,408 cells added
+     - eco2
+   * - ECO 2, every released wire held
+     - before b19f84f
+     - ECO stage, stopped at pin access
+     - not reached
+     - 
+     - not reached
+     - 
+     - 49 spare pins without access
+     - 
+     - eco2
+   * - ECO 2, fill under released M1, V1 and M2 kept, 12 rounds
+     - before b19f84f
+     - ECO stage, routed
+     - +28.7 (flow, extracted)
+     - 0
+     - -2.4 (flow, extracted, FF)
+     - none
+     - 0 router
+     - 1,408 cells added
+     - eco2
+   * - ECO 2, two flops a leaf, zones kept
+     - b19f84f
+     - sign-off (ECO 2 level)
+     - +27.4
+     - 0
+     - +0.9
+     - none
+     - 0 router, deck pass; clock slew 64.5 ps at a spare flop
+     - 1,408 cells added
+     - eco2
+   * - ECO 2, four flops a leaf, flops toward the leaves
+     - ef4527f
+     - ECO stage, routed; project checks
+     - +28.5 (flow, extracted)
+     - 0
+     - -2.3 (flow, extracted, FF)
+     - none
+     - 0 router
+     - 1,408 cells added
+     - eco2
