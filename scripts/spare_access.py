@@ -2,21 +2,12 @@
 """Boxes of the spare cells that the router found no access to or left a violation beside."""
 
 import argparse
+import os
 import re
 import sys
 
-
-def cell_sizes(paths):
-    sizes = {}
-    macro = None
-    for path in paths:
-        for line in open(path):
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                macro = words[1]
-            elif len(words) >= 4 and words[0] == "SIZE" and macro:
-                sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from spare_sites import read_sizes  # noqa: E402
 
 
 def main():
@@ -29,7 +20,7 @@ def main():
 
     text = open(arguments.def_file).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    sizes = cell_sizes(arguments.lef)
+    sizes = read_sizes(arguments.lef)
     cells = {}
     for match in re.finditer(r"^\s*- (spare_\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", text, re.M):
         name, master, x, y, orient = match.groups()
