@@ -1027,7 +1027,7 @@ signoff-build-$(PAIR)-1.2: eco1-src eco2-pair-gds
 .PHONY: signoff-build-$(PAIR)-1.2
 
 # The pair's checks with the 1.2 block's views and power.
-ECO2_BLOCK_MW := 97.7
+ECO2_BLOCK_MW := 98.2
 check-eco2-flat-timing: $(call view_files,$(ECO2_VIEWS))
 	$(MAKE) check-flat-timing FLAT_VIEWS=$(ECO2_VIEWS) FLAT=$(ECO2_PAIR_BUILD)/flat
 check-eco2-pin-partners: $(ECO2_VIEWS)/$(DESIGN).lef $(ECO2_ECO)/final.def
