@@ -479,11 +479,12 @@ test-check-reset-x:
 # SIGN-OFF
 # Every level is built from its sources to GDS and judged by the sign-off
 # command, one level at a time, and the project's checks follow: release
-# 1.0's block and pair, then the ECO level and the pair of release 1.1. A
-# level joins by adding its name to SIGNOFF_LEVELS and defining
-# signoff-build-NAME, and SIGNOFF_CONFIG_NAME and SIGNOFF_ARGS_NAME where its
-# configuration is not signoff/NAME.toml alone. The pattern rule is not
-# phony, since make skips pattern search for phony targets.
+# 1.0's block and pair, then the ECO level and the pair of release 1.1, then
+# those of release 1.2. A level joins by adding its name to SIGNOFF_LEVELS
+# and defining signoff-build-NAME, and SIGNOFF_CONFIG_NAME and
+# SIGNOFF_ARGS_NAME where its configuration is not signoff/NAME.toml alone.
+# The pattern rule is not phony, since make skips pattern search for phony
+# targets.
 SIGNOFF_LEVELS := $(DESIGN)
 signoff-build-$(DESIGN): gds eco views macro-power-views
 .PHONY: signoff-build-$(DESIGN)
