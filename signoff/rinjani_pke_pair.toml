@@ -14,6 +14,10 @@ cells = 160000
 #   -D block_views=views_1.1 -D block_build=build/flow/rinjani_pke_eco1
 #   -D block_report=build/signoff/rinjani_pke_eco1/report.json
 #   -D pair_gds=build/flow/rinjani_pke_pair_eco1/gds/rinjani_pke_pair.gds
+# Release 1.2 takes the 1.2 block the same way, with block_views=views_1.2,
+# block_build=build/flow/rinjani_pke_eco2, its report and
+# pair_gds=build/flow/rinjani_pke_pair_eco2/gds/rinjani_pke_pair.gds; its
+# function is release 1.1's, so the design description is 1.1's.
 # A rebuild in another folder is judged with -D pair_build=FOLDER.
 [vars]
 release = "1.0"
