@@ -39,6 +39,26 @@ rinjani_pke_eco1,spectrum_rate_ratio,1
 rinjani_pke_eco1,synth_cells,55715
 rinjani_pke_eco1,timed_endpoints,67764
 rinjani_pke_eco1,wire_length_um,886508
+rinjani_pke_eco2,bench_lanes,16
+rinjani_pke_eco2,bench_workload_cycles,1024
+rinjani_pke_eco2,bench_workload_end_ns,16296.4
+rinjani_pke_eco2,bench_workload_spectra,64
+rinjani_pke_eco2,bench_workload_start_ns,15538.4
+rinjani_pke_eco2,cell_area_um2,11714.8
+rinjani_pke_eco2,core_area_um2,29080.2
+rinjani_pke_eco2,die_area_um2,60862.3
+rinjani_pke_eco2,excepted_endpoints,2336
+rinjani_pke_eco2,exceptions,10
+rinjani_pke_eco2,hold_slack_ns,0.000467
+rinjani_pke_eco2,max_delays_ns,0.74
+rinjani_pke_eco2,period_ns,0.7407
+rinjani_pke_eco2,pixel_rate_gpixel_s,21.6012
+rinjani_pke_eco2,power_mw,98.1584
+rinjani_pke_eco2,setup_slack_ns,0.026682
+rinjani_pke_eco2,spectrum_rate_ratio,1
+rinjani_pke_eco2,synth_cells,55715
+rinjani_pke_eco2,timed_endpoints,67764
+rinjani_pke_eco2,wire_length_um,890541
 rinjani_pke_pair-1.0,bench_lanes,16
 rinjani_pke_pair-1.0,bench_workload_cycles,1024
 rinjani_pke_pair-1.0,bench_workload_end_ns,20396.4
@@ -73,3 +93,20 @@ rinjani_pke_pair-1.1,setup_slack_ns,0.006453
 rinjani_pke_pair-1.1,synth_cells,8
 rinjani_pke_pair-1.1,timed_endpoints,2270
 rinjani_pke_pair-1.1,wire_length_um,16201.5
+rinjani_pke_pair-1.2,bench_lanes,16
+rinjani_pke_pair-1.2,bench_workload_cycles,1024
+rinjani_pke_pair-1.2,bench_workload_end_ns,20396.4
+rinjani_pke_pair-1.2,bench_workload_spectra,128
+rinjani_pke_pair-1.2,bench_workload_start_ns,19638.4
+rinjani_pke_pair-1.2,cell_area_um2,92.9183
+rinjani_pke_pair-1.2,core_area_um2,143206
+rinjani_pke_pair-1.2,die_area_um2,143206
+rinjani_pke_pair-1.2,excepted_endpoints,0
+rinjani_pke_pair-1.2,exceptions,2
+rinjani_pke_pair-1.2,hold_slack_ns,0.010299
+rinjani_pke_pair-1.2,period_ns,0.7407
+rinjani_pke_pair-1.2,power_mw,197.112
+rinjani_pke_pair-1.2,setup_slack_ns,0.007501
+rinjani_pke_pair-1.2,synth_cells,8
+rinjani_pke_pair-1.2,timed_endpoints,2270
+rinjani_pke_pair-1.2,wire_length_um,16201.5
