@@ -1,6 +1,92 @@
 Rinjani-PKE release notes
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to the block, so that a fix found after the
+chip's tape-out can be made in the metal and via layers alone. The function,
+ports, pins and their order, the register map and the outline are release
+1.1's, and release 1.3 is planned to use the spares for a metal-only change.
+
+The spares were added as ECO 2 on the routed database of release 1.1. The
+stage starts from ECO 1's layout as make rebuilds it and stops unless that
+DEF and its netlist carry the checksums of the release 1.1 sign-off run.
+ECO 1's patch, derivation script, design description and stage script are
+locked, as the release 1.0 sources are.
+
+What changed
+~~~~~~~~~~~~
+
+* Spares: 88 modules of 16 cells, 1,408 in all, named ``spare_MM_KIND``,
+  each module with its tie cell and tie net ``spare_MM_tie_lo``. Every
+  input is tied low, every output open, and each of the 176 spare flops is
+  clocked by a permitted ``core_clk`` leaf (ungated, no port or fabric
+  register on it), at most four to a leaf. No spare is on a scan chain.
+* Placement: module centres follow the core-clock registers and keep out of
+  the macro halos and channels, the south port strip and the port register
+  rows; the flops sit on fill that no released M2 crosses, toward a
+  permitted leaf. No released cell moved or changed size.
+* Routing: only the 88 tie nets and the 69 leaves that took a spare flop,
+  all on M2 and M3, with every released wire held (``runs/eco2.rst``).
+* Views: the GDS, Liberty at SS, TT and FF and the spare list
+  (``views_1.2/``), netlists and SPEF are new. The LEF and pin order equal
+  release 1.0's byte for byte. The ``spec_data``, ``spec_first``,
+  ``spec_valid`` and ``scan_in`` checks move by up to 14 ps at SS, because
+  the leaves that took spare flops clock their capture registers later; the
+  chain and timestamp arcs do not move. The scan chains are release 1.1's.
+* Benches: checks inside the existing runs kill the mutants that the seed-3
+  draw left alive; five seeded draws meet both bars on both levels.
+* Checks: the floorplan and scan checks leave out a spare flop only while its
+  outputs are open; a spare check, the clock pin check on every spare flop
+  and the start guard each have must-fail cases.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+From a fresh clone of commit 7e707bc with ``build/`` empty, ``make signoff
+SIGNOFF_FLAGS=--record`` built the three releases to GDS, ran the sign-off
+command on the six levels and every project check on the three releases,
+and ended with exit status 0 (``runs/release_1_2.rst``). The project checks
+on the 1.2 block include the clock tree at three corners and both modes with
+the spare flops among the sinks, the Vt share, utilization, the floorplan and
+scan check with the spare flops left out, scan shift through all 16 chains,
+unknowns after reset on the patched RTL, the flow check on both routes of
+the stage, the clock pin check on the 14 ECO 1 registers and the 176 spare
+flops, the spare check, the proof that the routed netlist equals the patched
+RTL, flat timing of the pair with the 1.2 views and the pin partners, each
+with its must-fail cases.
+
+* ``rinjani_pke_eco2``: SIGNOFF PASS, 30 checks in the recorded run, among
+  them ``frozen`` (netlist, placement, pins, pin order and outline kept
+  against the routed release 1.1 block, the spares excepted by their
+  prefix), ``goals`` (no cell moved or resized, exactly 1,408 added, 157
+  nets routed: the 88 tie nets and the 69 leaves) and ``rebuilt`` (the LEF
+  and pin order equal release 1.0's, the Liberty views and the spare list
+  equal ``views_1.2/``). The release run that followed in the same clone,
+  with the recorded figures committed (fb9a630), gave SIGNOFF PASS with 31 checks.
+* ``rinjani_pke`` and ``rinjani_pke_eco1``: SIGNOFF PASS, 29 and 30 checks,
+  in the same run, with 100% of lines and branches covered.
+* ``rinjani_pke_pair-1.0``, ``-1.1`` and ``-1.2``: 27 checks pass in each,
+  and the static drop on VDD stays on its 'tool:' row (SIGNOFF OPEN). The
+  1.2 pair meets setup by 7.5 ps and hold by 10.3 ps.
+
+Release 1.2 is therefore **not signed off** as a whole, for the same reason
+as releases 1.0 and 1.1.
+
+What is open and why
+~~~~~~~~~~~~~~~~~~~~
+
+* ``rinjani_pke_pair:ir:drop/VDD``, as in releases 1.0 and 1.1, in all three
+  pair runs. The sign-off command of version 1.6d was tried again and still
+  draws each block's whole current at its centre row.
+* Hold at SS is +0.5 ps (release 1.1: +3.7 ps) on the released path from
+  ``scan_in[5]`` to ``u_centroid.queue_pixel[0][5]``, whose capture leaf took
+  two spare flops.
+* 847 core-clock registers beside the macro row have no spare flop within
+  20 um, because released M2 leaves no room for one there; every register
+  has a module's gates within 16.3 um.
+
 Release 1.1
 -----------
 

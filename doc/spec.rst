@@ -845,9 +845,10 @@ Nothing is repaired, since no released path changes but through the leaves.
 **Targets.** The ECO level's goals are ``cells_moved`` 0,
 ``cells_resized`` 0, ``cells_added`` 1,408, and ``nets_rerouted`` no more
 than the 88 tie nets and the leaves that gained a spare flop, 157 in all.
-The sign-off command counts as rerouted every net whose wires differ from
-the start DEF's, and on the stage's layout that is exactly the 88 tie nets
-and the 69 leaves that the stage lists (ECO 2 run record, the final stage).
+The sign-off command's figure on the stage's layout is 157, the 88 tie nets
+and the 69 leaves that the stage lists, and a comparison of the routed nets
+with the start DEF finds no other net whose wires changed (ECO 2 run
+record).
 The frozen check keeps the netlist, placement, pins, pin order and outline
 of release 1.1, with the spares excepted by their prefix: a flop's clock pin
 is the spares' only connection to a released net, and the check reports no

@@ -132,10 +132,111 @@ two and a half minutes::
      - 0
 
 The flow's hold figure reads ``scan_en`` free, as the flow keeps it, and
-lies on the released ``scan_in[5]`` path of ECO 1's record.
+lies on the released ``scan_in[5]`` path of ECO 1's record. A one-off
+comparison of the NETS section of the final DEF with ECO 1's, net by net,
+found 88 new nets (the tie nets), 69 nets with other wires (the leaves) and
+no other net changed.
 
-The sign-off figures, the clock tree and the Liberty differences are added
-below from the run of the released layout.
+Sign-off
+--------
+
+The whole sign-off run of the released layout (``build/signoff/eco2_full4``,
+working tree of ef4527f with the goal on rerouted nets not yet in the
+configuration) passed 30 checks and failed only ``record``, which has no row
+for a new level before ``--record``::
+
+    PASS  frozen       6 of 6 items passed, 172 s
+            note: netlist: frozen.except allows 1408 changes
+    PASS  clocks       16 of 16 items passed, 840 s
+    PASS  drc          3 of 3 items passed, 1098 s
+    PASS  mutants      2 of 2 items passed, 1152 s
+    PASS  goals        8 of 8 items passed, 0 s
+    figures: ... cells_added=1408 cells_moved=0 cells_resized=0 nets_rerouted=157 ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - setup WNS at SS / TT / FF, func
+     - +29.2 / +125.2 / +158.1 ps
+     - +26.7 / +126.1 / +158.1 ps
+   * - hold WNS at SS / TT / FF
+     - +3.7 / +3.3 / +1.7 ps
+     - +0.5 / +2.7 / +1.8 ps
+   * - clock latency, skew, port skew (sign-off, SS)
+     - 280.8, 21.1, 7.6 ps
+     - 281.0, 26.8, 15.4 ps
+   * - core_clk insertion, skew, port registers (clock tree check, SS)
+     - 321.9, 29.8, 7.8 ps
+     - 321.9, 29.9, 7.8 ps
+   * - the same at TT
+     - 245.2, 22.9, 8.2 ps
+     - 245.3, 23.1, 8.2 ps
+   * - power at TT
+     - 97.71 mW
+     - 98.16 mW
+   * - static drop
+     - 0.76% (5.34 mV)
+     - 0.77% (5.42 mV)
+   * - placed cells, cell area
+     - 70,405, 11,527 um2
+     - 71,813, 11,715 um2
+   * - mutants, all and control
+     - 96.7%, 95%
+     - 96.7%, 95%
+
+The hold figure at SS fell by 3.2 ps, on the released path from
+``scan_in[5]`` to the scan input of ``u_centroid.queue_pixel[0][5]``, whose
+capture leaf ``clknet_leaf_259_core_clk`` took the two flops of module 23
+within 1.2 um of its registers. Their load delays the capture edge. The path
+still meets hold by 0.5 ps. A rule that kept spare flops off the leaves of
+registers with little hold slack would have kept it, and is not in this
+release. The sign-off command's port skew counts the spare flops among the
+registers beside the ports, and at 15.4 ps is within its bar; the project's
+check of the west and east port registers alone is unchanged at 7.8 ps.
+
+Liberty against release 1.1
+---------------------------
+
+``scripts/compare_views.py`` compares each table of the 1.2 views with the
+1.1 one at the 1.1 table's points::
+
+    tables: 3472 compared, 0 in one view only, 457 beyond 0.5 ps and 1%   (SS)
+       13.79 ps   131 tables  spec_data[*] hold_rising from core_clk
+       13.25 ps   202 tables  spec_data[*] setup_rising from core_clk
+        5.83 ps     1 tables  spec_first hold_rising from core_clk
+        5.83 ps     2 tables  spec_valid hold_rising from core_clk
+        1.68 ps     2 tables  scan_in[*] setup_rising from core_clk
+        1.14 ps     2 tables  ahb_hwdata[*] setup_rising from fabric_clk
+
+At TT the largest change is 10.9 ps and at FF 9.3 ps, on the same inputs.
+125 of the ``beat_data`` registers that capture ``spec_data`` sit on 15 of
+the leaves that gained spare flops, so their clock edge, and with it the
+inputs' setup and hold window, comes up to about 10 ps later. The ``chain_*``
+and ``ts_*`` arcs, which the pair's crossings use, stay within the
+tolerance, and flat timing of the pair with the 1.2 views agrees with the
+views within 0.6 ps at every corner. The sign-off command's own comparison
+fails on the first template whose table points differ, so release 1.2 has
+its own views under ``views_1.2/``.
+
+Project checks
+--------------
+
+On the released layout: the spare check passes every rule (88 modules of
+16, every input on its own tie net, no output connected, no spare on a
+chain, every flop clock on a permitted leaf, every core-clock register
+within 16.3 um of a module, no spare in a zone), and its twelve must-fail
+cases fail as they should. The spare flops need M2-clear fill, and 847 core-clock
+registers beside the macro row are farther than 20 um from the nearest
+spare flop, 38.3 um at worst (``u_cal_mem.mem_read_data[175]``); the check
+prints that as a note, not a rule. The clock pin check passes on all 176
+spare flops and fails on its three must-fail copies; the floorplan check and
+scan shift pass with the 176 spare flops left out, and fail on a used spare
+off every chain; the stage stops on a start DEF with one coordinate changed;
+the flow check finds no unrouted net and no router violation in either
+route; and the ECO 2 netlist is proved equal to the patched RTL.
 
 .. image:: eco2_layout.png
    :width: 100%

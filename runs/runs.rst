@@ -328,3 +328,33 @@ after it. Area is standard cells by LEF, macros apart (26,089 um2).
      - 0 router
      - 1,408 cells added
      - eco2
+   * - release 1.2, blocks 1.0 and 1.1
+     - 7e707bc (fresh clone)
+     - sign-off, recorded
+     - +29.6 and +29.2
+     - 0
+     - +2.5 and +1.7
+     - none
+     - 0 router, deck pass
+     - 11,506 and 11,527 (placed)
+     - release_1_2
+   * - release 1.2, ECO 2 level
+     - 7e707bc (fresh clone), release run at fb9a630
+     - sign-off, recorded and released
+     - +26.7
+     - 0
+     - +0.5 (SS), +1.8 (FF)
+     - none
+     - 0 router, deck pass
+     - 11,715 (placed)
+     - release_1_2
+   * - release 1.2, pairs 1.0, 1.1 and 1.2
+     - 7e707bc (fresh clone)
+     - sign-off, recorded (open on the VDD tool row)
+     - +6.7, +6.5 and +7.5
+     - 0
+     - +10.3
+     - none
+     - 0 router, deck pass
+     - not recorded
+     - release_1_2
