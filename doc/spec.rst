@@ -797,10 +797,12 @@ within 3 um. The zones are:
 Every core-clock register then has a module within 20 um, the centre of its
 gates. A flop has M2 shapes across its whole height, so it needs fill that
 no released M2 wire crosses, which is far scarcer than fill clear of M1.
-Each module takes the nearest such places to its centre outside the zones,
-so its flops may lie farther out than its gates, and beside the macro row,
-where released M2 is densest, some registers have no spare flop within
-20 um.
+Each module takes the two such places outside the zones that are nearest to
+its centre and to a register on a permitted leaf (below) together, so that
+the flop's clock wire stays short. Its flops therefore lie farther out than
+its gates, up to 31 um, and beside the macro row, where released M2 is
+densest, 847 core-clock registers have no spare flop within 20 um (38 um at
+worst).
 
 **Clocks.** A register with a tied clock is an unclocked register pin to
 timing, so each spare flop's clock pin joins a released leaf net. A
