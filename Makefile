@@ -839,9 +839,9 @@ ECO2_ECO := $(ECO2_BUILD)/eco
 $(ECO2_ECO)/inputs.sha: $(ECO2_START)/final.def $(ECO2_PLAN)/spares.txt $(ECO2_PLAN)/sites.txt FORCE
 	$(call stamp,eco2,$(ECO2_START)/final.def $(ECO2_PLAN)/spares.txt $(ECO2_PLAN)/sites.txt $(FLOW_COMMON) flow/eco2.tcl flow/eco2_route.tcl \
 	  flow/eco2_report.tcl scripts/splice_routes.py scripts/spare_access.py,$(FLOW_VARIABLES) $(ECO2_MODULES),ROUTING)
-# The spares are placed and connected in one session and routed in a
-# second, whose routes are spliced into the placed DEF. A third times the
-# result.
+# The start layout is timed once, the spares are placed and connected in one
+# session and routed in a second, whose routes are spliced into the placed
+# DEF, and the result is timed again.
 # Where the router finds a spare pin shut in by released wires, or leaves a
 # violation beside a spare, the cell's sites and the rows beside them are
 # kept filled and the spares are placed again, up to sixteen rounds.
@@ -850,6 +850,8 @@ ECO2_ROUTE_DRC := $(ECO2_ECO)/eco2_drc_ties.rpt $(ECO2_ECO)/eco2_drc_leaves.rpt
 $(ECO2_ECO)/final.def $(ECO2_ECO)/final.v &: $(ECO2_ECO)/inputs.sha
 	$(call eco2_start_guard,$(ECO2_START))
 	rm -f $(ECO2_ECO)/eco2_route_*.log
+	ECO2_REPORT=eco2_before FLOW_IN=$(ECO2_START)/final.def FLOW_OUT=$(ECO2_ECO) \
+	  $(call layout,flow/eco2_report.tcl,$(ECO2_ECO)/eco2_before.log)
 	: > $(ECO2_ECO)/avoid.txt
 	for round in $(ECO2_ROUNDS); do \
 	  rm -f $(ECO2_ROUTE_DRC); \
@@ -871,8 +873,10 @@ $(ECO2_ECO)/final.def $(ECO2_ECO)/final.v &: $(ECO2_ECO)/inputs.sha
 	  --routed $(ECO2_ECO)/routed_leaves.def $(ECO2_ECO)/eco2_leaves.txt \
 	  --output $(ECO2_ECO)/final.def > $(ECO2_ECO)/splice.log
 	cp $(ECO2_ECO)/placed.v $(ECO2_ECO)/final.v
-	FLOW_IN=$(ECO2_ECO)/final.def FLOW_OUT=$(ECO2_ECO) $(call layout,flow/eco2_report.tcl,$(ECO2_ECO)/eco2_report.log)
-	@cat $(ECO2_ECO)/eco2.log $(ECO2_ECO)/eco2_route.log $(ECO2_ECO)/splice.log $(ECO2_ECO)/eco2_report.log \
+	ECO2_REPORT=eco2_after FLOW_IN=$(ECO2_ECO)/final.def FLOW_OUT=$(ECO2_ECO) \
+	  $(call layout,flow/eco2_report.tcl,$(ECO2_ECO)/eco2_after.log)
+	@cat $(ECO2_ECO)/eco2_before.log $(ECO2_ECO)/eco2.log $(ECO2_ECO)/eco2_route.log $(ECO2_ECO)/splice.log \
+	  $(ECO2_ECO)/eco2_after.log \
 	  | grep -E '^(eco2|eco2_before|eco2_route|splice|eco2_after):' | grep -v '^eco2: spare_'
 eco2: $(ECO2_ECO)/final.def
 .PHONY: eco2
@@ -938,8 +942,9 @@ ECO2_CLOCK_CASES := 'port_leaf:u_chain.west_valid$$_SDFF_PP0_:also clocks a west
   'gated_leaf:u_cal_mem.g_bank[0].capture[0]$$_SDFF_PP0_:behind the clock gate' \
   'fabric_leaf:u_regs.access_write$$_SDFFE_PP0P_:on the fabric tree'
 check-eco2-clock-pins:
-	python3 scripts/check_eco_clock_pins.py --netlist $(ECO2_ECO)/final.v --spares spare_ | tail -3
-	python3 scripts/check_eco_clock_pins.py --netlist $(ECO2_ECO)/final.v --spares spare_ > /dev/null
+	mkdir -p $(ECO2_CHECKS)
+	python3 scripts/check_eco_clock_pins.py --netlist $(ECO2_ECO)/final.v --spares spare_ \
+	  > $(ECO2_CHECKS)/spare_clock_pins.log; status=$$?; tail -3 $(ECO2_CHECKS)/spare_clock_pins.log; exit $$status
 	python3 scripts/check_eco_clock_pins.py --netlist $(ECO2_ECO)/final.v --change $(ECO1_CHANGE)/change.rpt | tail -1
 test-check-eco2-clock-pins:
 	mkdir -p $(ECO2_CHECKS)/clock_pins

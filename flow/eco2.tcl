@@ -1,20 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
-set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# RELEASED TIMING
-define_process_corner -ext_model_index 0 rc
-set spef $::env(FLOW_OUT)/eco2_before.spef
-extract_parasitics -ext_model_file $::env(FLOW_RCX_RULES)
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-report_stage eco2_before
 
 # PLAN
 # Module centres, the places of their flops, the zones to keep clear and

@@ -72,9 +72,12 @@ detailed_route -top_routing_layer M3 -output_drc $::env(FLOW_OUT)/eco2_drc_ties.
 write_def $::env(FLOW_OUT)/routed_ties.def
 
 # LEAF NETS
-# Routed below the clock trunks on M4 and above, with the tie nets held, so
-# that their new wires add no coupling to the trunks that clock the rest of
-# the block.
+# Routed on M2 and M3 as well, with the tie nets held, which keeps their new
+# wires below the clock trunks on M4 and above and adds no coupling to the
+# trunks that clock the rest of the block. Leaves reach register clock pins,
+# so the signal range, not the clock range, applies to them. The layers are
+# set again before this second global route, which routes the leaves
+# differently without it.
 dict for {name net} $ties { hold $net }
 dict for {name net} $leaves { $net clearSpecial }
 set_routing_layers -signal M2-M3 -clock $clock_layers
