@@ -1042,6 +1042,38 @@ check-eco2-pair-grid-drop: $(PAIR_ROUTE)/final.def
 	$(MAKE) check-pair-grid-drop PAIR_BLOCK_MW=$(ECO2_BLOCK_MW)
 .PHONY: check-eco2-flat-timing check-eco2-pin-partners check-eco2-pair-grid-drop
 
+# RELEASE 1.3: ECO 3
+# The line tag's new rule after a core reset, made in metal and vias alone
+# with the spares of release 1.2. The RTL, model and bench changes are
+# patches in eco/line_tag/, which ECO 1's rule (every eco/*.patch) does not
+# match; ECO 3's copy applies ECO 1's patches and then its own.
+ECO3 := rinjani_pke_eco3
+ECO3_BUILD := build/flow/$(ECO3)
+ECO3_SRC := $(ECO3_BUILD)/src
+ECO3_PATCHES := $(sort $(wildcard eco/line_tag/*.patch))
+ECO3_RTL_FILES := $(addprefix $(ECO3_SRC)/,$(RTL_FILES))
+
+$(ECO3_SRC)/inputs.sha: FORCE
+	$(call stamp,eco3 sources,$(RTL_FILES) $(sort $(wildcard tb/*)) $(ECO1_PATCHES) $(ECO3_PATCHES),,NONE)
+$(ECO3_SRC)/applied: $(ECO3_SRC)/inputs.sha
+	rm -rf $(ECO3_SRC)/rtl $(ECO3_SRC)/tb
+	cp -r rtl tb $(ECO3_SRC)/
+	for patch in $(ECO1_PATCHES) $(ECO3_PATCHES); do patch -s -p1 -d $(ECO3_SRC) < $$patch || exit 1; done
+	touch $@
+eco3-src: $(ECO3_SRC)/applied
+.PHONY: eco3-src
+
+# The twice-patched RTL with the release's own synthesis script and
+# settings, for the proof of the ECO 3 netlist.
+ECO3_SYNTH := $(ECO3_BUILD)/synth
+$(ECO3_SYNTH)/inputs.sha: $(ECO3_SRC)/applied FORCE
+	$(call stamp,eco3 synth,$(ECO3_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/platform.mk,$(TOP) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE),NONE)
+$(ECO3_SYNTH)/synth.v: private RTL_FILES := $(ECO3_RTL_FILES)
+$(ECO3_SYNTH)/synth.v: $(ECO3_SYNTH)/inputs.sha
+	$(call synthesize,$(ECO3_SYNTH))
+eco3-synth: $(ECO3_SYNTH)/synth.v
+.PHONY: eco3-synth
+
 # PICTURES
 # The README's pictures show cells by unit and macros by name, without fill,
 # power grid or the block's wires. The pair's DEF can be given on the command line.
