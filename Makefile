@@ -1074,6 +1074,204 @@ $(ECO3_SYNTH)/synth.v: $(ECO3_SYNTH)/inputs.sha
 eco3-synth: $(ECO3_SYNTH)/synth.v
 .PHONY: eco3-synth
 
+# The stage starts from ECO 2's layout as make rebuilds it, and stops unless
+# that layout and its netlist are the ones that the release 1.2 sign-off run
+# signed off (fresh clone of 7e707bc, make signoff, 2026-12-26).
+ECO3_START_DEF_SHA256 := 32b5216bbf8c16076290ba7cb1c0c1a47cecf2eb10c6e860636d57857c41e9e8
+ECO3_START_NETLIST_SHA256 := ffd441f2a4534ef6d8325f35c06fb9e7a76dfc0fbd9dbbe9b0d6bbcdf03e7c52
+ECO3_START := $(ECO2_ECO)
+
+# $(1): folder with final.def and final.v
+define eco3_start_guard
+	@echo "$(ECO3_START_DEF_SHA256)  $(1)/final.def" | sha256sum --check --status \
+	  || { echo "eco3: $(1)/final.def is not release 1.2's layout"; exit 1; }
+	@echo "$(ECO3_START_NETLIST_SHA256)  $(1)/final.v" | sha256sum --check --status \
+	  || { echo "eco3: $(1)/final.v is not release 1.2's netlist"; exit 1; }
+endef
+
+# EDIT PLAN
+# The net that decodes point 0 for the tag select, found by its function in
+# the 1.2 netlist, the spares nearest it, and the nets to route again. The
+# specification counts 144 tag registers behind the decode.
+ECO3_PLAN := $(ECO3_BUILD)/plan
+ECO3_TAG_REGISTERS := 144
+$(ECO3_PLAN)/edits.txt $(ECO3_PLAN)/nets.txt &: $(ECO3_START)/final.def $(ECO3_START)/final.v scripts/eco3_plan.py \
+  scripts/eco_netlist_change.py
+	$(call eco3_start_guard,$(ECO3_START))
+	mkdir -p $(ECO3_PLAN)
+	python3 scripts/eco3_plan.py --netlist $(ECO3_START)/final.v --def $(ECO3_START)/final.def \
+	  --liberty $(SLOW_LIBS) $(MACRO_LIBS) --expect-registers $(ECO3_TAG_REGISTERS) \
+	  --edits $(ECO3_PLAN)/edits.txt --nets $(ECO3_PLAN)/nets.txt > $(ECO3_PLAN)/plan.log
+	@cat $(ECO3_PLAN)/plan.log
+eco3-plan: $(ECO3_PLAN)/edits.txt
+.PHONY: eco3-plan
+
+# ECO STAGE
+# The edits in one session, the changed nets routed in a second with every
+# other wire held, their routes spliced into the edited DEF, and the start
+# and result timed.
+ECO3_ECO := $(ECO3_BUILD)/eco
+$(ECO3_ECO)/inputs.sha: $(ECO3_START)/final.def $(ECO3_PLAN)/edits.txt $(ECO3_PLAN)/nets.txt FORCE
+	$(call stamp,eco3,$(ECO3_START)/final.def $(ECO3_PLAN)/edits.txt $(ECO3_PLAN)/nets.txt $(FLOW_COMMON) \
+	  flow/eco3.tcl flow/eco3_route.tcl flow/eco3_report.tcl scripts/splice_routes.py,$(FLOW_VARIABLES),ROUTING)
+$(ECO3_ECO)/final.def $(ECO3_ECO)/final.v &: $(ECO3_ECO)/inputs.sha
+	$(call eco3_start_guard,$(ECO3_START))
+	ECO3_REPORT=eco3_before ECO3_NETS=$(ECO3_PLAN)/nets.txt FLOW_IN=$(ECO3_START)/final.def FLOW_OUT=$(ECO3_ECO) \
+	  $(call layout,flow/eco3_report.tcl,$(ECO3_ECO)/eco3_before.log)
+	ECO3_EDITS=$(ECO3_PLAN)/edits.txt ECO3_NETS=$(ECO3_PLAN)/nets.txt FLOW_IN=$(ECO3_START)/final.def FLOW_OUT=$(ECO3_ECO) \
+	  $(call layout,flow/eco3.tcl,$(ECO3_ECO)/eco3.log)
+	rm -f $(ECO3_ECO)/eco3_drc.rpt
+	ECO3_NETS=$(ECO3_PLAN)/nets.txt FLOW_IN=$(ECO3_ECO)/placed.def FLOW_OUT=$(ECO3_ECO) \
+	  $(call layout,flow/eco3_route.tcl,$(ECO3_ECO)/eco3_route.log)
+	test -e $(ECO3_ECO)/eco3_drc.rpt && test ! -s $(ECO3_ECO)/eco3_drc.rpt \
+	  || { echo "eco3: the router left violations, see $(ECO3_ECO)/eco3_drc.rpt"; exit 1; }
+	python3 scripts/splice_routes.py --placed $(ECO3_ECO)/placed.def --routed $(ECO3_ECO)/routed.def $(ECO3_PLAN)/nets.txt \
+	  --output $(ECO3_ECO)/final.def > $(ECO3_ECO)/splice.log
+	cp $(ECO3_ECO)/placed.v $(ECO3_ECO)/final.v
+	ECO3_REPORT=eco3_after ECO3_NETS=$(ECO3_PLAN)/nets.txt FLOW_IN=$(ECO3_ECO)/final.def FLOW_OUT=$(ECO3_ECO) \
+	  $(call layout,flow/eco3_report.tcl,$(ECO3_ECO)/eco3_after.log)
+	@cat $(ECO3_ECO)/eco3_before.log $(ECO3_ECO)/eco3.log $(ECO3_ECO)/eco3_route.log $(ECO3_ECO)/splice.log \
+	  $(ECO3_ECO)/eco3_after.log | grep -E '^(eco3|eco3_before|eco3_route|splice|eco3_after):'
+eco3: $(ECO3_ECO)/final.def
+.PHONY: eco3
+
+# The stage must stop on a start that differs from release 1.2 by one
+# coordinate.
+ECO3_START_CASE := $(ECO3_BUILD)/start_case
+test-eco3-start: $(ECO3_START)/final.def $(ECO3_START)/final.v
+	rm -rf $(ECO3_START_CASE) && mkdir -p $(ECO3_START_CASE)
+	sed '0,/+ PLACED ( \([0-9]*\)0 /s//+ PLACED ( \11 /' $(ECO3_START)/final.def > $(ECO3_START_CASE)/final.def
+	cp $(ECO3_START)/final.v $(ECO3_START_CASE)/
+	! cmp -s $(ECO3_START)/final.def $(ECO3_START_CASE)/final.def
+	! $(MAKE) --no-print-directory eco3 ECO3_START=$(ECO3_START_CASE) ECO3_BUILD=$(ECO3_START_CASE)/build \
+	  > $(ECO3_START_CASE)/make.log 2>&1
+	grep -q "is not release 1.2's layout" $(ECO3_START_CASE)/make.log
+	test ! -e $(ECO3_START_CASE)/build/plan/edits.txt
+.PHONY: test-eco3-start
+
+# RELEASE 1.3 VIEWS
+# The LEF and pin order must equal release 1.0's. The Liberty views are
+# compared with release 1.2's, which they keep unless the change moves them
+# past the tolerance. The spare list marks the spares that the change used.
+ECO3_GDS := $(ECO3_BUILD)/gds
+ECO3_VIEWS := $(ECO3_BUILD)/views
+$(eval $(call gds_rule,$(ECO3_GDS),$(ECO3_ECO)/final.def))
+$(eval $(call view_rules,$(ECO3_VIEWS),$(ECO3_ECO)/final.def))
+$(ECO3_VIEWS)/$(DESIGN)_spares.csv: $(ECO3_ECO)/final.def scripts/spare_list.py
+	mkdir -p $(@D)
+	python3 scripts/spare_list.py --def $< --used --output $@
+eco3-gds: $(ECO3_GDS)/$(DESIGN).gds
+eco3-views: $(call view_files,$(ECO3_VIEWS)) $(ECO3_VIEWS)/$(DESIGN)_spares.csv $(ECO3_GDS)/$(DESIGN).gds
+ECO3_RELEASED_VIEWS := $(DESIGN)_spares.csv
+eco3-release-views: $(addprefix $(ECO3_VIEWS)/,$(ECO3_RELEASED_VIEWS))
+	mkdir -p views_1.3
+	cp $^ views_1.3/
+.PHONY: eco3-gds eco3-views eco3-release-views
+
+# The Liberty views of 1.3 against 1.2's, arc by arc, for the run record.
+eco3-compare-views: $(call view_files,$(ECO3_VIEWS))
+	for corner in $(VIEW_CORNERS); do \
+	  echo "corner $$corner"; \
+	  python3 scripts/compare_views.py --old views_1.2/$(DESIGN)_$$corner.lib \
+	    --new $(ECO3_VIEWS)/$(DESIGN)_$$corner.lib || exit 1; \
+	done > $(ECO3_BUILD)/compare_views.rpt
+	@grep -E '^(corner|tables|  )' $(ECO3_BUILD)/compare_views.rpt
+.PHONY: eco3-compare-views
+
+# RELEASE 1.3 CHECKS
+# The project's checks on the ECO 3 layout, with the reset run on the
+# twice-patched RTL.
+ECO3_CHECKS := build/checks/eco3
+check-eco3-flow: $(ECO3_ECO)/final.def
+	$(MAKE) check-flow CHECK_FLOW_DEF=$(ECO3_ECO)/final.def CHECK_FLOW_ROUTE_LOG=$(ECO3_ECO)/eco3_route.log \
+	  CHECK_FLOW_NAME=$(ECO3) CHECK_FLOW_OUT=$(ECO3_BUILD)/check_flow
+eco3-checks: $(ECO3_ECO)/final.def
+	$(MAKE) -k check-floorplan check-clock-tree check-vt-mix check-utilization check-scan-shift check-reset-x \
+	  CHECK_LAYOUT=$(ECO3_ECO) CHECK_FLOORPLAN_DEF=$(ECO3_ECO)/final.def CHECKS=$(ECO3_CHECKS) \
+	  RTL_FILES='$(ECO3_RTL_FILES)'
+.PHONY: check-eco3-flow eco3-checks
+
+# The used spare flop lengthens one core chain by one, which the
+# integration notes name for the test patterns.
+ECO3_CHAIN := 10
+ECO3_CHAIN_LENGTH := 1010
+check-eco3-chains: $(ECO3_ECO)/final.v
+	mkdir -p $(ECO3_CHECKS)/chains
+	python3 scripts/scan_chains.py --netlist $< --chains 16 --include $(ECO3_CHECKS)/chains/chains.svh \
+	  > $(ECO3_CHECKS)/chains/chains.log
+	grep -E '^chain +$(ECO3_CHAIN): +$(ECO3_CHAIN_LENGTH) flops' $(ECO3_CHECKS)/chains/chains.log
+.PHONY: check-eco3-chains
+
+# The ECO 3 netlist against the twice-patched RTL.
+eco3-equiv: private RTL_FILES := $(ECO3_RTL_FILES)
+eco3-equiv: private SYNTH := $(ECO3_SYNTH)
+eco3-equiv: $(ECO3_ECO)/final.v $(ECO3_SYNTH)/synth.v
+	$(call prove,$<,$(ECO3_BUILD)/equiv)
+.PHONY: eco3-equiv
+
+# Every spare flop, the used one too, stays on an ungated core leaf.
+check-eco3-clock-pins:
+	mkdir -p $(ECO3_CHECKS)
+	python3 scripts/check_eco_clock_pins.py --netlist $(ECO3_ECO)/final.v --spares spare_ \
+	  > $(ECO3_CHECKS)/spare_clock_pins.log; status=$$?; tail -3 $(ECO3_CHECKS)/spare_clock_pins.log; exit $$status
+	python3 scripts/check_eco_clock_pins.py --netlist $(ECO3_ECO)/final.v --change $(ECO1_CHANGE)/change.rpt | tail -1
+.PHONY: check-eco3-clock-pins
+
+# The plan must stop when the decode reaches another count of tag
+# registers, and the edit session must refuse an edit on fill and a set of
+# touched nets that differs from the plan's.
+test-eco3-plan: $(ECO3_START)/final.def $(ECO3_START)/final.v
+	mkdir -p $(ECO3_CHECKS)/plan
+	! python3 scripts/eco3_plan.py --netlist $(ECO3_START)/final.v --def $(ECO3_START)/final.def \
+	  --liberty $(SLOW_LIBS) $(MACRO_LIBS) --expect-registers 143 --edits $(ECO3_CHECKS)/plan/edits.txt \
+	  --nets $(ECO3_CHECKS)/plan/nets.txt > $(ECO3_CHECKS)/plan/plan.log 2>&1
+	grep -q "reaches 144 tag registers, expected 143" $(ECO3_CHECKS)/plan/plan.log
+ECO3_EDIT_CASES := fill move missing_net
+test-eco3-edits: $(ECO3_PLAN)/edits.txt
+	mkdir -p $(ECO3_CHECKS)/edits
+	for case in $(ECO3_EDIT_CASES); do \
+	  python3 tests/cases/eco3_edits/make_case.py --case $$case --def $(ECO3_START)/final.def \
+	    --edits $(ECO3_PLAN)/edits.txt --nets $(ECO3_PLAN)/nets.txt --output $(ECO3_CHECKS)/edits/$$case || exit 1; \
+	  ! ECO3_EDITS=$(ECO3_CHECKS)/edits/$$case/edits.txt ECO3_NETS=$(ECO3_CHECKS)/edits/$$case/nets.txt \
+	    FLOW_IN=$(ECO3_START)/final.def FLOW_OUT=$(ECO3_CHECKS)/edits/$$case \
+	    $(call check_session,flow/eco3.tcl,$(ECO3_CHECKS)/edits/$$case/eco3.log) || exit 1; \
+	  grep -q "eco3: refused: $$(cat $(ECO3_CHECKS)/edits/$$case/expect.txt)" $(ECO3_CHECKS)/edits/$$case/eco3.log || exit 1; \
+	  test ! -e $(ECO3_CHECKS)/edits/$$case/placed.def || exit 1; \
+	done
+.PHONY: test-eco3-plan test-eco3-edits
+
+# RELEASE 1.3 LEVELS
+# The ECO 3 level, and the pair with the 1.3 block, which keeps the pair's
+# layout and is streamed again with the 1.3 GDS.
+SIGNOFF_LEVELS += $(ECO3)
+signoff-build-$(ECO3): eco3-src eco3-synth eco3-gds eco3-views macro-power-views
+.PHONY: signoff-build-$(ECO3)
+
+ECO3_PAIR_BUILD := build/flow/$(PAIR)_eco3
+ECO3_PAIR_GDS := $(ECO3_PAIR_BUILD)/gds
+$(eval $(call pair_gds_rule,$(ECO3_PAIR_GDS),$(ECO3_GDS)/$(DESIGN).gds))
+eco3-pair-gds: $(ECO3_PAIR_GDS)/$(PAIR).gds
+.PHONY: eco3-pair-gds
+
+SIGNOFF_LEVELS += $(PAIR)-1.3
+ECO3_BLOCK_VIEWS := views_1.2
+SIGNOFF_CONFIG_$(PAIR)-1.3 := signoff/$(PAIR).toml
+SIGNOFF_ARGS_$(PAIR)-1.3 := -D release=1.3 -D design=designs/$(PAIR)_eco3.json -D block_views=$(ECO3_BLOCK_VIEWS) \
+  -D block_build=$(ECO3_BUILD) -D block_report=build/signoff/$(ECO3)/report.json \
+  -D pair_gds=$(ECO3_PAIR_GDS)/$(PAIR).gds
+signoff-build-$(PAIR)-1.3: eco3-src eco3-pair-gds
+.PHONY: signoff-build-$(PAIR)-1.3
+
+# The pair's checks with the 1.3 block's views and power.
+ECO3_BLOCK_MW := 98.2
+check-eco3-flat-timing: $(call view_files,$(ECO3_VIEWS))
+	$(MAKE) check-flat-timing FLAT_VIEWS=$(ECO3_VIEWS) FLAT=$(ECO3_PAIR_BUILD)/flat
+check-eco3-pin-partners: $(ECO3_VIEWS)/$(DESIGN).lef $(ECO3_ECO)/final.def
+	$(MAKE) check-pin-partners PIN_PARTNER_LEF=$(ECO3_VIEWS)/$(DESIGN).lef PIN_PARTNER_DEF=$(ECO3_ECO)/final.def
+check-eco3-pair-grid-drop: $(PAIR_ROUTE)/final.def
+	$(MAKE) check-pair-grid-drop PAIR_BLOCK_MW=$(ECO3_BLOCK_MW)
+.PHONY: check-eco3-flat-timing check-eco3-pin-partners check-eco3-pair-grid-drop
+
 # PICTURES
 # The README's pictures show cells by unit and macros by name, without fill,
 # power grid or the block's wires. The pair's DEF can be given on the command line.
@@ -1103,3 +1301,30 @@ pair-picture: $(PAIR_PICTURE_DEF)
 	python3 scripts/layout_picture.py --level pair --wires --min-cell-pixels 4 --def $< \
 	  --lef $(PICTURE_LEFS) $(BLOCK_LEF) --png runs/pair_layout.png > $(PICTURES)/pair_layout.log
 .PHONY: pair-picture
+
+# MASK LAYERS
+# Release 1.3 changes metal and vias alone, so the chip re-spins only the masks
+# listed here, and the comparison fails when a layer below M1 differs. The test
+# moves one cell of release 1.2 by one placement site, which must fail below
+# M1, and compares a plain copy, which must list nothing. The GDS files are not
+# prerequisites, because the comparison reads the streamed releases as they
+# stand and must never start a layout stage.
+ECO3_GDS_BASE ?= build/flow/rinjani_pke_eco2/gds/rinjani_pke.gds
+ECO3_GDS_NEW ?= build/flow/rinjani_pke_eco3/gds/rinjani_pke.gds
+MASK_LAYER_PROPERTIES := $(PLATFORM_DIR)/KLayout/asap7.lyp
+MASK_COMPARE := python3 scripts/compare_gds_layers.py --top $(DESIGN) --layers $(MASK_LAYER_PROPERTIES) --threads $(THREADS)
+ECO3_MASK_CHECKS := build/checks/eco3/mask_layers
+eco3-mask-layers:
+	mkdir -p $(ECO3_BUILD)
+	$(MASK_COMPARE) --base $(ECO3_GDS_BASE) --new $(ECO3_GDS_NEW) --output $(ECO3_BUILD)/mask_layers.txt
+test-eco3-mask-layers:
+	rm -rf $(ECO3_MASK_CHECKS) && mkdir -p $(ECO3_MASK_CHECKS)
+	python3 tests/cases/compare_gds_layers/move_cell.py --gds $(ECO3_GDS_BASE) --output $(ECO3_MASK_CHECKS)/moved.gds
+	$(MASK_COMPARE) --base $(ECO3_GDS_BASE) --new $(ECO3_MASK_CHECKS)/moved.gds --output $(ECO3_MASK_CHECKS)/moved.txt; test $$? -eq 1
+	grep -q ' below M1' $(ECO3_MASK_CHECKS)/moved.txt
+	python3 tests/cases/compare_gds_layers/move_cell.py --gds $(ECO3_GDS_BASE) --sites 0 --output $(ECO3_MASK_CHECKS)/copy.gds
+	$(MASK_COMPARE) --base $(ECO3_GDS_BASE) --new $(ECO3_MASK_CHECKS)/copy.gds --output $(ECO3_MASK_CHECKS)/copy.txt
+	test -e $(ECO3_MASK_CHECKS)/copy.txt && test ! -s $(ECO3_MASK_CHECKS)/copy.txt
+	$(MASK_COMPARE) --base $(ECO3_GDS_BASE) --new $(ECO3_GDS_BASE) --top no_such_cell --output $(ECO3_MASK_CHECKS)/no_top.txt; test $$? -eq 2
+	rm $(ECO3_MASK_CHECKS)/moved.gds $(ECO3_MASK_CHECKS)/copy.gds
+.PHONY: eco3-mask-layers test-eco3-mask-layers

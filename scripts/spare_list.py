@@ -28,6 +28,8 @@ def main():
     parser = argparse.ArgumentParser(description="Writes the spare-cell list of a routed DEF as CSV.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--used", action="store_true",
+                        help="add a column that marks the spares with a pin off their own tie net and clock")
     arguments = parser.parse_args()
 
     units = None
@@ -46,7 +48,7 @@ def main():
         name = words[1].replace("\\", "")
         if not name.startswith("spare_"):
             continue
-        spare = {"master": words[2], "at": None, "clock": None}
+        spare = {"master": words[2], "at": None, "clock": None, "used": False}
         for index, word in enumerate(words):
             if word in ("PLACED", "FIXED"):
                 spare["at"] = (int(words[index + 2]) / units, int(words[index + 3]) / units, words[index + 5])
@@ -54,15 +56,19 @@ def main():
     if not spares:
         sys.exit("FAIL no spare_ instances in %s" % arguments.def_file)
 
-    # CLOCK PINS
+    # CLOCK PINS AND USE
     for statement in statements(arguments.def_file, "NETS"):
         head = re.split(r"\s\+\s", statement, 1)[0]
         if "spare_" not in head:
             continue
         net = head.split()[1].replace("\\", "")
         for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
-            if pin == "CLK" and inst in spares:
+            if inst not in spares:
+                continue
+            if pin == "CLK":
                 spares[inst]["clock"] = net
+            elif net != "spare_%s_tie_lo" % inst.split("_")[1]:
+                spares[inst]["used"] = True
 
     # CHECKS
     problems = []
@@ -81,7 +87,8 @@ def main():
             problems.append("%s: clock pin on %s" % (name, spare["clock"] or "no net"))
             continue
         x, y, orient = spare["at"]
-        rows.append((module, name, spare["master"], "%.3f" % x, "%.3f" % y, orient, spare["clock"] if flop else ""))
+        rows.append((module, name, spare["master"], "%.3f" % x, "%.3f" % y, orient, spare["clock"] if flop else "",
+                     "yes" if spare["used"] else ""))
     if problems:
         for problem in problems:
             print("FAIL " + problem)
@@ -90,12 +97,16 @@ def main():
     rows.sort()
     with open(arguments.output, "w", newline="") as output:
         writer = csv.writer(output)
-        writer.writerow(["instance", "master", "module", "x_um", "y_um", "orientation", "clock_net"])
-        for module, name, master, x, y, orient, clock in rows:
-            writer.writerow([name, master, "%02d" % module, x, y, orient, clock])
+        header = ["instance", "master", "module", "x_um", "y_um", "orientation", "clock_net"]
+        writer.writerow(header + ["used"] if arguments.used else header)
+        for module, name, master, x, y, orient, clock, used in rows:
+            row = [name, master, "%02d" % module, x, y, orient, clock]
+            writer.writerow(row + [used] if arguments.used else row)
     flops = [row for row in rows if row[6]]
-    print("%d spare instances in %d modules, %d flops on %d clock nets, written to %s" % (
-        len(rows), len({row[0] for row in rows}), len(flops), len({row[6] for row in flops}), arguments.output))
+    used = [row[1] for row in rows if row[7]]
+    print("%d spare instances in %d modules, %d flops on %d clock nets, %d used%s, written to %s" % (
+        len(rows), len({row[0] for row in rows}), len(flops), len({row[6] for row in flops}), len(used),
+        " (%s)" % " ".join(used) if used else "", arguments.output))
 
 
 if __name__ == "__main__":
