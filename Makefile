@@ -480,7 +480,7 @@ test-check-reset-x:
 # Every level is built from its sources to GDS and judged by the sign-off
 # command, one level at a time, and the project's checks follow: release
 # 1.0's block and pair, then the ECO level and the pair of release 1.1, then
-# those of release 1.2. A level joins by adding its name to SIGNOFF_LEVELS
+# those of releases 1.2 and 1.3. A level joins by adding its name to SIGNOFF_LEVELS
 # and defining signoff-build-NAME, and SIGNOFF_CONFIG_NAME and
 # SIGNOFF_ARGS_NAME where its configuration is not signoff/NAME.toml alone.
 # The pattern rule is not phony, since make skips pattern search for phony
@@ -502,7 +502,10 @@ signoff:
 	  check-eco1-flat-timing check-eco1-pin-partners check-eco1-pair-grid-drop \
 	  eco2-checks check-eco2-flow test-eco2-start check-spares test-check-spares check-eco2-clock-pins \
 	  test-check-eco2-clock-pins check-eco2-scan test-check-eco2-scan test-eco2-spare-list eco2-equiv \
-	  check-eco2-flat-timing check-eco2-pin-partners check-eco2-pair-grid-drop
+	  check-eco2-flat-timing check-eco2-pin-partners check-eco2-pair-grid-drop \
+	  eco3-checks check-eco3-flow test-eco3-start test-eco3-plan test-eco3-edits check-eco3-clock-pins \
+	  check-eco3-chains eco3-equiv eco3-mask-layers test-eco3-mask-layers \
+	  check-eco3-flat-timing check-eco3-pin-partners check-eco3-pair-grid-drop
 .PHONY: signoff
 
 # ALL CHECKS
@@ -686,8 +689,10 @@ macro-power-views: $(MACRO_POWER_LIBS)
 # flow and clock pin checks and proved equal to the patched RTL, and its
 # level's function checks run on the patched RTL. ECO 2 adds the spares to
 # ECO 1's layout behind its checksum guard, and is held to the flow, spare,
-# clock pin and scan checks. A miss passes only where
-# signoff/pending lists it.
+# clock pin and scan checks. ECO 3 edits ECO 2's layout behind its own
+# guard, and is held to the flow, clock pin and chain checks, the edit
+# session's refusals and the proof against the twice-patched RTL. A miss
+# passes only where signoff/pending lists it.
 CI_SIGNOFF := signoff run -j $(THREADS)
 ci: macro-power-views
 	$(CI_SIGNOFF) signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
@@ -704,6 +709,10 @@ ci: macro-power-views
 	  test-check-eco2-clock-pins check-eco2-scan test-check-eco2-scan test-eco2-spare-list
 	$(CI_SIGNOFF) signoff/$(ECO2).toml --only lock,design,bench --out build/signoff/ci_eco2_function
 	$(CI_SIGNOFF) signoff/$(ECO2).toml --early $(ECO2_ECO)/final.def --out build/signoff/ci_eco2_early
+	$(MAKE) eco3 test-eco3-start check-eco3-flow test-eco3-plan test-eco3-edits check-eco3-clock-pins \
+	  check-eco3-chains eco3-equiv
+	$(CI_SIGNOFF) signoff/$(ECO3).toml --only lock,design,bench --out build/signoff/ci_eco3_function
+	$(CI_SIGNOFF) signoff/$(ECO3).toml --early $(ECO3_ECO)/final.def --out build/signoff/ci_eco3_early
 	$(MAKE) views check-pin-partners test-check-pin-partners
 	$(MAKE) pair-early pair-route check-pair-route test-check-pair-route check-pair-pin-partners test-check-pair-pin-partners \
 	  check-pair-grid-drop test-check-pair-grid-drop
@@ -1150,9 +1159,12 @@ test-eco3-start: $(ECO3_START)/final.def $(ECO3_START)/final.v
 .PHONY: test-eco3-start
 
 # RELEASE 1.3 VIEWS
-# The LEF and pin order must equal release 1.0's. The Liberty views are
-# compared with release 1.2's, which they keep unless the change moves them
-# past the tolerance. The spare list marks the spares that the change used.
+# The LEF and pin order must equal release 1.0's. No arc of the Liberty
+# views moves by more than 0.1 ps from release 1.2's, but the typical view
+# has one table template fewer, because an index point of the clock slew
+# moved, so its groups no longer match 1.2's and release 1.3 ships its own
+# views under views_1.3/. The spare list marks the spares that the change
+# used.
 ECO3_GDS := $(ECO3_BUILD)/gds
 ECO3_VIEWS := $(ECO3_BUILD)/views
 $(eval $(call gds_rule,$(ECO3_GDS),$(ECO3_ECO)/final.def))
@@ -1162,7 +1174,7 @@ $(ECO3_VIEWS)/$(DESIGN)_spares.csv: $(ECO3_ECO)/final.def scripts/spare_list.py
 	python3 scripts/spare_list.py --def $< --used --output $@
 eco3-gds: $(ECO3_GDS)/$(DESIGN).gds
 eco3-views: $(call view_files,$(ECO3_VIEWS)) $(ECO3_VIEWS)/$(DESIGN)_spares.csv $(ECO3_GDS)/$(DESIGN).gds
-ECO3_RELEASED_VIEWS := $(DESIGN)_spares.csv
+ECO3_RELEASED_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) $(DESIGN)_spares.csv
 eco3-release-views: $(addprefix $(ECO3_VIEWS)/,$(ECO3_RELEASED_VIEWS))
 	mkdir -p views_1.3
 	cp $^ views_1.3/
@@ -1254,7 +1266,7 @@ eco3-pair-gds: $(ECO3_PAIR_GDS)/$(PAIR).gds
 .PHONY: eco3-pair-gds
 
 SIGNOFF_LEVELS += $(PAIR)-1.3
-ECO3_BLOCK_VIEWS := views_1.2
+ECO3_BLOCK_VIEWS := views_1.3
 SIGNOFF_CONFIG_$(PAIR)-1.3 := signoff/$(PAIR).toml
 SIGNOFF_ARGS_$(PAIR)-1.3 := -D release=1.3 -D design=designs/$(PAIR)_eco3.json -D block_views=$(ECO3_BLOCK_VIEWS) \
   -D block_build=$(ECO3_BUILD) -D block_report=build/signoff/$(ECO3)/report.json \
