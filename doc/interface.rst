@@ -393,11 +393,68 @@ exactly three cycles after it arrived: a strobe sampled at edge ``k`` appears
 on ``ts_out_strobe`` after edge ``k+3``.
 
 A spectrum with ``spec_point = 0`` binds the timestamp in force when its beat
-0 is transferred. That spectrum and every later one, up to the next with
-``spec_point = 0``, carry its bits 15:0 as line tag. The chip must therefore
-send the strobe at least 32 ``core_clk`` cycles before the first spectrum of a
-line, so that it has passed all eight instances. After reset the timestamp
-and line tag are 0.
+0 is transferred. From release 1.3 the first spectrum after a core reset
+binds in the same way, whatever its point. A spectrum that binds, and every
+later one up to the next that binds, carry bits 15:0 of the bound timestamp
+as line tag. The chip must therefore send the strobe at least 32
+``core_clk`` cycles before the first spectrum of a line, so that it has
+passed all eight instances. After reset the timestamp and line tag are 0.
+
+In releases 1.0 to 1.2 only a spectrum of point 0 binds, so every spectrum
+after a core reset carries line tag 0 until the next spectrum of point 0.
+From release 1.3 a line that the chip resumes at point ``k`` after a core
+reset carries the timestamp that the chip sends again for it. Binding
+depends only on the transfer of beat 0:
+
+* A cut spectrum binds like a full one, and its word carries the tag beside
+  bit 125.
+* A held beat 0 binds, or takes the bound tag, at the edge that transferred
+  it. It never comes first after a core reset, because it needs an open
+  spectrum to cut.
+* A stray beat is no spectrum and binds nothing.
+* A fabric reset alone changes neither the timestamp nor the binding.
+
+The ports, register map, throughput, latency, order of words and ``ID`` of
+release 1.3 are those of release 1.2.
+
+**Strobe after a core reset.** The timestamp registers are held in reset
+until the core's registered reset releases them (Resets), so a strobe counts
+only from the second edge after ``core_rst_n`` rises, as a word on
+``chain_in`` does. A strobe sampled while ``core_rst_n`` is low, or at the
+first edge that samples it high, is lost. It does not leave on ``ts_out``,
+and the timestamp stays 0. A chip that resumes a line therefore sends the
+strobe after that edge and at least 32 ``core_clk`` cycles before the first
+resumed spectrum, as for the start of a line.
+
+The table numbers the edges of a 32-cycle reset from its release, with edge
+1 the first that samples ``core_rst_n`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - strobe sampled at
+     - ``ts_out_strobe``
+     - tag of the first resumed spectrum
+   * - edge -4, in the reset
+     - none
+     - 0
+   * - edge 0, the last of the reset
+     - none
+     - 0
+   * - edge 1
+     - none
+     - 0
+   * - edge 2
+     - after edge 5
+     - bits 15:0 of the strobe's timestamp
+   * - edge 3
+     - after edge 6
+     - bits 15:0 of the strobe's timestamp
+
+``spec_ready`` rises once the core has the configuration again, at edges 16
+to 18 in simulation. With the strobe at edge 2, the first resumed spectrum
+may start at edge 34 at the earliest, so it waits for the strobe's lead and
+not for ``spec_ready``.
 
 Result chain
 ------------
