@@ -1307,6 +1307,14 @@ eco2-picture: $(ECO2_ECO)/final.def
 	  --mark-new $(ECO1_ECO)/final.def --mark-label 'spare cells' --mark-pixels 3 --png runs/eco2_layout.png > $(PICTURES)/eco2_layout.log
 .PHONY: eco2-picture
 
+eco3-picture: $(ECO3_ECO)/final.def $(ECO3_VIEWS)/$(DESIGN)_spares.csv $(ECO3_PLAN)/nets.txt
+	mkdir -p $(PICTURES)
+	python3 scripts/layout_picture.py --level block --def $< --lef $(PICTURE_LEFS) $(MACRO_LEFS) \
+	  --mark-cells $$(awk -F, '$$8 ~ /^yes/ { print $$1 }' $(ECO3_VIEWS)/$(DESIGN)_spares.csv) \
+	  --mark-label 'used spares' --mark-nets $(ECO3_PLAN)/nets.txt --mark-pixels 3 \
+	  --png runs/eco3_layout.png > $(PICTURES)/eco3_layout.log
+.PHONY: eco3-picture
+
 PAIR_PICTURE_DEF ?= $(PAIR_ROUTE)/final.def
 pair-picture: $(PAIR_PICTURE_DEF)
 	mkdir -p $(PICTURES)

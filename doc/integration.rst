@@ -321,3 +321,64 @@ input of the next): the project's floorplan and scan checks fail on a used
 spare flop that is on no chain, and the chain lengths then change for the
 test patterns. A register that needs a gated clock takes its enable as a
 data-path hold through spare gates instead, since no spare is a clock gate.
+
+Release 1.3
+-----------
+
+Release 1.3 changes the line tag after a core reset: the first spectrum
+after the reset binds the timestamp in force at its beat 0, whatever its
+point (*Rinjani-PKE interface*, Line timestamp). A chip that resumes a line
+after a core reset must send the line's timestamp again, with the strobe
+after the second edge that samples ``core_rst_n`` high and at least 32
+``core_clk`` cycles before the first resumed spectrum. The change was made
+in the metal and via layers alone on the routed release 1.2 block, with
+four of its spares, so no cell moved and the outline, pins and pin order
+are release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.3
+   * - LEF, pin order
+     - kept: rebuilt from the 1.3 block and equal to release 1.0's byte for
+       byte
+   * - GDS
+     - taken again (``make eco3-gds``); only the metal and via masks listed
+       below differ from release 1.2
+   * - Liberty at SS, TT and FF
+     - taken again (``views_1.3/``); no arc moves by more than 0.1 ps from
+       release 1.2's, but the typical view has one table template fewer
+   * - netlist, SPEF, SDC
+     - taken again (``make eco3-views``); the SDC is the same
+   * - RTL model
+     - the twice-patched RTL, from ``make eco3-src``
+   * - spare list
+     - taken again: ``views_1.3/rinjani_pke_spares.csv``, with a column
+       ``used`` that marks the four spares of module 60 that the change
+       took, so that the chip's next fix draws from the rest
+
+**Masks.** A layer-by-layer comparison of the 1.2 and 1.3 GDS
+(``make eco3-mask-layers``) finds differences on M2 to M6 and V1 to V5 and
+on no layer below M1, so the chip makes those ten masks again. The new
+wires are all on M2 and M3, and four of the rerouted nets lose wires that
+they had on M4 to M6.
+
+**Test.** The used spare flop holds the new register and is on chain 10,
+ahead of ``u_chain.desc_tail[2]``. The other chains are release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - release 1.2
+     - release 1.3
+   * - 10
+     - 1,009 flops, inverting
+     - 1,010 flops, non-inverting
+   * - every other
+     - unchanged
+     - unchanged
+
+The chip's test patterns for chain 10 must be generated again. Those for the
+other chains stand.

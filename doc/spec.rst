@@ -872,3 +872,121 @@ unobservable. The project's floorplan and scan checks leave out a
 ``spare_`` flop only while its outputs are open, and fail on a used spare
 that is on no chain, so a fix that uses a spare flop must stitch it into a
 chain.
+
+Release 1.3: the line tag after a core reset
+--------------------------------------------
+
+Release 1.3 changes one rule of the line tag. The first spectrum after a
+core reset binds the line timestamp as a spectrum of point 0 does, whatever
+its point number, so that a chip that resumes a line after a core reset can
+place the resumed points (*Rinjani-PKE interface*, Line timestamp). The
+change is made on the routed release 1.2 block in the metal and via layers
+alone, with the spares of release 1.2: no cell is added, removed, moved or
+resized, and no fill changes.
+
+**RTL.** The descriptor queue of ``pke_chain`` gains one register,
+``desc_seen``, cleared by the core reset and set by every descriptor, and
+the tag select takes the centre timestamp when the descriptor's point is 0
+or ``desc_seen`` is low. The change is a patch in ``eco/line_tag/``, beside
+the reference model's and the testbench's. ECO 1's rule applies every
+``eco/*.patch`` and does not reach that folder, so release 1.1's patched
+copy is unchanged. ECO 3's copy applies ECO 1's patches and then its own,
+and ``designs/rinjani_pke_eco3.json`` names it.
+
+**Why not a derived cone.** The new select term changes the next state of
+``bound_tag`` and of all eight ``desc_tag`` entries, 144 registers. ECO 1's
+method would copy each one's fan-in cone from the resynthesized netlist,
+far more logic than a spare module holds. The change is instead an edit at
+the net that decodes point 0 for the tag select.
+
+**The decode net.** A script finds it by its function in the 1.2 netlist:
+the net that is high exactly when the six ``beat_point`` registers hold 0,
+and is not itself made from another net of that function. It is
+``_046633_``, the output of the AND3x2 ``_089434_``, and everything that it
+reaches through logic is a D pin of the 144 tag registers, which the script
+checks. Synthesis folded the select into four loads of that net, so all four
+take the new select with it and no other net of the select is edited:
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - what synthesis made of the select
+   * - ``_089435_`` (INVx3) and its copy ``rebuffer2187``
+     - both polarities of the select for the ``desc_tag`` multiplexers
+   * - ``_097819_`` (OAI22x1)
+     - the ``desc_tag`` multiplexer of bit 13
+   * - ``_097851_`` (NAND2x1)
+     - the ``bound_tag`` data
+   * - ``_097852_`` (AO21x2)
+     - the ``bound_tag`` enable, ``desc_valid`` and point 0 or the reset,
+       since ``bound_tag`` changes only when a descriptor binds
+
+**The edit.** Module 60's spares lie on the way from the decode to its
+loads and 11 um from the tag registers. A spare flop has no reset pin and
+only the QN output, so it holds ``desc_seen`` with its synchronous reset in
+the gate at its D pin, as synthesis builds every other core register, and
+its QN is the flag's complement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - inputs
+     - output
+   * - ``spare_60_dff_0`` (SDFHx1)
+     - D from the AOI21, clock ``clknet_leaf_123_core_clk`` (its 1.2 leaf)
+     - QN, ``eco3_desc_seen_n``
+   * - ``spare_60_aoi21``
+     - ``eco3_desc_seen_n`` and ``desc_valid`` low (``_015358_``), or the
+       active-high core reset (``net3658``)
+     - ``eco3_desc_seen_next``
+   * - ``spare_60_nor2_0``
+     - the decode (``eco3_point_zero``, now driven by ``_089434_``) and
+       ``eco3_desc_seen_n``
+     - ``eco3_tag_select_n``
+   * - ``spare_60_inv_0``
+     - ``eco3_tag_select_n``
+     - the select, on ``_046633_``
+
+The flop takes scan enable from ``net2814``, the nearest net of the
+``scan_en`` tree, and joins chain 10 ahead of ``u_chain.desc_tail[2]``, the
+nearest chain flop, 1.9 um away: its SI takes the net that fed that flop
+(``_015370_``, from ``u_chain.word_release``), and that flop's SI takes the
+spare's QN. Chain 10 grows from 1,009 to 1,010 flops and no longer inverts.
+The used inputs leave the tie net ``spare_60_tie_lo``, and every other spare
+of module 60 stays tied.
+
+**Nets routed again.** Ten, fixed from this plan before the stage ran: the
+decode net ``_046633_``, the four new nets, the ``desc_valid``, reset and
+scan enable nets that gain a load, the scan net ``_015370_`` and the tie net
+``spare_60_tie_lo``. The ECO level's goal holds ``nets_rerouted`` to 10.
+
+**ECO stage.** The stage works on ECO 2's routed layout as make rebuilds
+it, and stops unless that DEF and its netlist match the checksums of the
+release 1.2 sign-off run. Then:
+
+1. the plan script writes the edits and the nets to route;
+2. an edit session creates the four nets and moves 15 pins, each found by
+   query; it refuses a pin of fill, a tap or a physical-only cell, any line
+   that is not a net or a connection, a set of touched nets other than the
+   plan's, and a net left without one driver and a load, and it compares
+   every cell's master, place, orientation and status before and after;
+3. in a routing session of its own every other net's wires become special
+   shapes that the router must keep clear of, and the ten nets are routed on
+   M2 and M3, below the clock trunks;
+4. the new routes are spliced into the edited DEF, and the start and the
+   result are timed with their extracted parasitics.
+
+Nothing is repaired. Four of the ten nets had wires on M4 to M6 in release
+1.2, which the route on M2 and M3 replaces, so the masks that differ from
+release 1.2 are M2 to M6 and V1 to V5.
+
+**Views and test.** The LEF and pin order are rebuilt and must equal
+release 1.0's. No Liberty arc moves by more than 0.1 ps from release 1.2's,
+but the typical view has one table template fewer, since an index point of
+the clock slew moved, so the rebuilt check can't match it to 1.2's and
+release 1.3 ships its own views. The spare list of release 1.3 marks the
+four spares that the change used. The ECO 3 netlist is proved equal to the
+resynthesized twice-patched RTL, and chain 10's new length must be given to
+the test pattern generator.

@@ -33,11 +33,11 @@ foreach net_name $names {
     foreach {delay scene} {max slow min fast} {
         set path [find_timing_paths -through $nets -path_delay $delay -scenes $scene]
         if {[llength $path]} {
-            lappend slacks [format %.1f [get_property [lindex $path 0] slack]]
+            lappend slacks "[format %.1f [get_property [lindex $path 0] slack]] ps"
             report_checks -through $nets -path_delay $delay -scenes $scene -format full_clock_expanded >> $report
         } else {
             lappend slacks untimed
         }
     }
-    puts "$name: $net_name setup [lindex $slacks 0] ps, hold [lindex $slacks 1] ps"
+    puts "$name: $net_name setup [lindex $slacks 0], hold [lindex $slacks 1]"
 }

@@ -54,8 +54,10 @@ COLOURS = {
     "clock spine": 0xd62728,
     "clock tree": 0x202020,
     "other": 0x8c8c8c,
+    "rewired nets": 0xe00000,
     "ECO cells": 0x000000,
     "spare cells": 0x000000,
+    "used spares": 0x000000,
 }
 
 CLOCK_TREE = re.compile(r"^(clkbuf_|clkload\d|sram_clock_buffer_)")
@@ -178,7 +180,8 @@ def read_def(path, with_wires):
                 head, _, rest = statement(line, lines).partition("+")
                 pins = [(inst, pin) for inst, pin in CONNECTION.findall(head) if inst != "PIN"]
                 use = re.search(r"\bUSE\s+(\w+)", rest)
-                wires = route_wires(rest) if with_wires else []
+                wanted = with_wires is True or (with_wires and words[1].replace("\\", "") in with_wires)
+                wires = route_wires(rest) if wanted else []
                 nets.append(Net(words[1], use.group(1) if use else "SIGNAL", pins, wires))
     return die, dbu, components, nets
 
@@ -305,13 +308,21 @@ def label(shapes, box, string, pixel):
 # PICTURE
 def draw(args):
     sizes, classes, directions = read_lefs(args.lef)
-    die, dbu, components, nets = read_def(args.def_file, args.wires)
+    rewired = set()
+    if args.mark_nets:
+        rewired = {line.strip() for line in open(args.mark_nets) if line.strip()}
+    die, dbu, components, nets = read_def(args.def_file, args.wires or rewired)
     groups, blocks = group_cells(args.level, components, nets, classes, directions)
     marked = set()
     if args.mark_new:
         _, _, start, _ = read_def(args.mark_new, False)
         known = {component.name for component in start}
         marked = {name for name in groups if name not in known}
+    if args.mark_cells:
+        missing = set(args.mark_cells) - set(groups)
+        if missing:
+            raise SystemExit(f"no placed cell {' '.join(sorted(missing))}")
+        marked |= set(args.mark_cells)
 
     layout = db.Layout()
     layout.dbu = 1.0 / dbu
@@ -337,6 +348,15 @@ def draw(args):
             target = shapes("clock wires" if net.use == "CLOCK" else "wires")
             for start, end in net.wires:
                 target.insert(db.Path([db.Point(*start), db.Point(*end)], round(pixel)))
+    drawn = 0
+    for net in nets:
+        if net.name.replace("\\", "") not in rewired:
+            continue
+        drawn += 1
+        for start, end in net.wires:
+            shapes("rewired nets").insert(db.Path([db.Point(*start), db.Point(*end)], round(args.mark_pixels * pixel)))
+    if drawn != len(rewired):
+        raise SystemExit(f"{len(rewired) - drawn} of the nets to mark are not in {args.def_file}")
 
     for block in blocks:
         box = footprint(block, sizes, dbu)
@@ -350,6 +370,8 @@ def draw(args):
     counts = collections.Counter(groups.values())
     if marked:
         counts[args.mark_label] = len(marked)
+    if rewired:
+        counts["rewired nets"] = len(rewired)
     legend = [group for group in COLOURS if group in counts]
     height = round(15 * pixel)
     gap = round(8 * pixel)
@@ -412,7 +434,9 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--mark-new", metavar="START_DEF", help="mark the cells that this DEF does not hold")
     parser.add_argument("--mark-pixels", type=float, default=5)
-    parser.add_argument("--mark-label", choices=("ECO cells", "spare cells"), default="ECO cells")
+    parser.add_argument("--mark-cells", nargs="+", metavar="NAME", help="mark these cells")
+    parser.add_argument("--mark-nets", metavar="FILE", help="draw the wires of the nets that this file names")
+    parser.add_argument("--mark-label", choices=("ECO cells", "spare cells", "used spares"), default="ECO cells")
     draw(parser.parse_args())
 
 
