@@ -482,3 +482,65 @@ written (S1 to S6). Counts use release 1.1's 70,405 placed cells.
      - 88 modules of 16, 1,408 cells, fixed in the specification.
      - ECO 2 level ``goals`` (``cells_added`` 1,408 as minimum and
        maximum); spare check rule (a)
+
+Release 1.3 (ECO 3)
+-------------------
+
+The plan for the metal-only change was read against the requirements, the
+interface, the integration notes, the chain RTL, ECO 1's patch and the 1.2
+spare list before the stage was written (M1 to M4). No flow was run for
+the reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - ECO 1's rule applies every ``eco/*.patch``. A line-tag patch there
+       gives ECO 1's synthesis a 15th new register, its derivation stops on
+       the expected 14, and even past that the rebuilt 1.1 layout misses
+       its checksums, so ECO 2's guard stops and the sign-off of releases
+       1.1, 1.2 and 1.3 fails.
+     - high
+     - ECO 3's patches go in ``eco/line_tag/``, which ``eco/*.patch`` does
+       not match; ECO 3's copy applies ECO 1's patches and then its own.
+     - ``--only lock`` and ``make test-eco2-start`` in CI; the fresh-clone
+       ``make signoff`` of all eight levels
+   * - M2
+     - Derived as ECO 1 was, the new select term changes the next state of
+       ``bound_tag`` and the eight ``desc_tag`` entries, 144 registers, each
+       with its own cone: far more cells than the spares hold, and a goal
+       taken from the stage's own change list would pass a reroute of 300
+       nets.
+     - high
+     - An edit at the net that decodes point 0 for the tag select, found by
+       its function in the 1.2 netlist, with three spare gates and one spare
+       flop of module 60; the ten nets to route again are counted in the
+       specification before the stage ran.
+     - ECO 3 level ``frozen``, ``goals`` (``nets_rerouted`` at most 10,
+       no cell added, removed, moved or resized) and ``equiv`` against the
+       resynthesized 1.3 RTL; ``make test-eco3-plan`` (the plan stops on
+       another count of tag registers) and ``make test-eco3-edits``
+   * - M3
+     - The chain runs on the registered core reset. A strobe sent 5 edges
+       before the first edge that samples ``core_rst_n`` high is lost, so a
+       resumed line meets the 32-cycle rule and still carries tag 0.
+     - medium
+     - The interface says a strobe counts only from the second edge after
+       ``core_rst_n`` rises, as a word on ``chain_in`` does.
+     - bench ``core_reset`` on the ECO 3 level (strobes during the reset, at
+       the last reset edge and at edges 1, 2 and 3 after it)
+   * - M4
+     - The 1.2 integration notes say the chip's test patterns stand, but
+       the used spare flop joins a core chain, and 1.2 patterns fail on
+       every shift through it.
+     - low
+     - The integration notes name chain 10 and its new length, 1,010
+       flops, and say that its patterns must be generated again.
+     - scan shift through all 16 chains in ``make eco3-checks``; ``make
+       check-eco3-chains`` holds chain 10 to the length in the notes
