@@ -400,3 +400,120 @@ Not checked
   stimulus packages with the block bench, and neither changed.
 * ``rinjani_pke`` had no coverage run and only two draws (seeds 1 and 2)
   with the bench as released, so the other before figures are missing.
+
+Release 1.3
+-----------
+
+Release 1.3 changes the line tag after a core reset (*Rinjani-PKE
+interface*, Line timestamp). Its bench patch puts the new checks into the
+``core_reset`` run, so ``rinjani_pke_eco3`` keeps twelve runs. The cases are
+lines resumed at points 1 to 5, 33, 62 and 63 with the strobe at edges -4,
+0, 1, 2 and 3 of the release, with no strobe and with point 0 first, a cut
+first spectrum with a held or a late cutter, a stray beat first, a second
+core reset from the edge that offers the first beat 0 to 16 cycles after its
+transfer, and a fabric reset in mid-line. A strobe in mid-line must leave the
+tag alone.
+
+We ran the 1.3 bench on the release 1.2 RTL (ECO 1's patched copy) in the
+sign-off command's simulator, built by hand with its own command line, and
+in the four-state simulator. ``core_reset`` fails and the other eleven runs
+pass. With the stop after 20 errors lifted, it fails 96 checks, in every case
+where a strobe counts before a first spectrum of a point other than 0, and in
+no other::
+
+    BENCH FAIL line tag: strobe at edge 2 of the release, point 63 first after the reset left as
+      000017f1000000000000000000f50da6 (sat 0 ovf 0 cut 0 tag 0000 point 383 valid 0001 d3 0 d2 0 d1 0 d0 -717402),
+      fields 1fe86000000000000000000000000000 expected (core cycle 40509, 30017540)
+
+The cases with the strobe at edges -4, 0 and 1, with no strobe and with
+point 0 first pass on both releases, as the rule says they must. On 1.3 the
+run prints for each case what the ports showed (four-state simulator, seed
+1)::
+
+    CASE line_tag: strobe at edge 1 of the release: 3d33cafc not forwarded on ts_out, first resumed word tagged 00000000, spec_ready at edge 16
+    CASE line_tag: strobe at edge 2 of the release: 49b5c1f7 forwarded on ts_out, first resumed word tagged 0000c1f7, spec_ready at edge 16
+
+A strobe therefore first counts at edge 2, and ``spec_ready`` rose at edges
+16 to 18, so a resumed spectrum after a strobe at edge 2 waits to edge 34.
+
+No draw of seeds 1 to 5 took a mutant in the new register or the tag
+select. We made five such mutants by hand in a copy of the patched RTL (the
+register's reset lost, the register never set, set in cycles without a
+descriptor, the select's OR made an AND, the flag inverted), and
+``core_reset`` fails on each in the four-state simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all
+     - control
+     - survivors
+     - run
+   * - seed 1
+     - 29 of 30
+     - 19 of 20
+     - #21, #110
+     - ``eco3_mut1``
+   * - seed 2
+     - 30 of 30
+     - 20 of 20
+     - 
+     - ``eco3_mut2``
+   * - seed 3
+     - 28 of 30
+     - 14 of 20
+     - #10, #23, #93, #95, #98, #103, #106, #112
+     - ``eco3_mut3``
+   * - seed 4
+     - 30 of 30
+     - 18 of 20
+     - #101, #104
+     - ``eco3_mut4``
+   * - seed 5
+     - 29 of 30
+     - 19 of 20
+     - #8, #94
+     - ``eco3_mut5``
+
+Every survivor is one of the table above, at the same place and with the
+same reason, so no new test could answer it. The draw numbers are those of
+the ECO level except seed 4 #101 (#100 above, ``cfg_point_base``) and #104
+(#103 above, the reset of ``desc_number``). In the 1.3 copy of ``pke_chain.sv`` every line after 120 moves down by 12, so
+#98 is at line 170 and #103 and #104 at line 148. Seed 3 meets the control
+bar exactly, as on the ECO level.
+
+All twelve runs pass on the 1.3 RTL (``eco3_bench``), and coverage stays at
+100%::
+
+    PASS  bench        16 of 16 items passed, 48 s
+    PASS  coverage     3 of 3 items passed, 54 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO level
+     - release 1.3
+   * - lines
+     - 100% (1148 of 1148)
+     - 100% (1153 of 1153)
+   * - branches
+     - 100% (365 of 365)
+     - 100% (368 of 368)
+   * - simulation of all runs
+     - 1.85 s
+     - 2.13 s
+   * - ``core_reset`` run
+     - 0.17 s
+     - 0.38 s
+
+Not checked for release 1.3:
+
+* Gate-level simulation was not run on the 1.3 netlists.
+* The pair bench keeps the rule of release 1.2 and has no case of its own
+  for 1.3. Its twelve runs pass on the 1.3 RTL in the four-state simulator,
+  so none of them shows the difference.
+* The bench never sends a strobe fewer than 32 cycles before a spectrum that
+  binds, so the exact cycle from which a strobe is in force for binding is
+  not checked.
