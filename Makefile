@@ -504,7 +504,7 @@ signoff:
 	  test-check-eco2-clock-pins check-eco2-scan test-check-eco2-scan test-eco2-spare-list eco2-equiv \
 	  check-eco2-flat-timing check-eco2-pin-partners check-eco2-pair-grid-drop \
 	  eco3-checks check-eco3-flow test-eco3-start test-eco3-plan test-eco3-edits check-eco3-clock-pins \
-	  check-eco3-chains eco3-equiv eco3-mask-layers test-eco3-mask-layers \
+	  check-eco3-chains eco3-equiv test-eco3-equiv eco3-mask-layers test-eco3-mask-layers \
 	  check-eco3-flat-timing check-eco3-pin-partners check-eco3-pair-grid-drop
 .PHONY: signoff
 
@@ -1104,13 +1104,13 @@ endef
 # specification counts 144 tag registers behind the decode.
 ECO3_PLAN := $(ECO3_BUILD)/plan
 ECO3_TAG_REGISTERS := 144
-$(ECO3_PLAN)/edits.txt $(ECO3_PLAN)/nets.txt &: $(ECO3_START)/final.def $(ECO3_START)/final.v scripts/eco3_plan.py \
-  scripts/eco_netlist_change.py
+$(ECO3_PLAN)/edits.txt $(ECO3_PLAN)/nets.txt $(ECO3_PLAN)/flop.txt &: $(ECO3_START)/final.def $(ECO3_START)/final.v \
+  scripts/eco3_plan.py scripts/eco_netlist_change.py
 	$(call eco3_start_guard,$(ECO3_START))
 	mkdir -p $(ECO3_PLAN)
 	python3 scripts/eco3_plan.py --netlist $(ECO3_START)/final.v --def $(ECO3_START)/final.def \
 	  --liberty $(SLOW_LIBS) $(MACRO_LIBS) --expect-registers $(ECO3_TAG_REGISTERS) \
-	  --edits $(ECO3_PLAN)/edits.txt --nets $(ECO3_PLAN)/nets.txt > $(ECO3_PLAN)/plan.log
+	  --edits $(ECO3_PLAN)/edits.txt --nets $(ECO3_PLAN)/nets.txt --flop $(ECO3_PLAN)/flop.txt > $(ECO3_PLAN)/plan.log
 	@cat $(ECO3_PLAN)/plan.log
 eco3-plan: $(ECO3_PLAN)/edits.txt
 .PHONY: eco3-plan
@@ -1214,12 +1214,36 @@ check-eco3-chains: $(ECO3_ECO)/final.v
 	grep -E '^chain +$(ECO3_CHAIN): +$(ECO3_CHAIN_LENGTH) flops' $(ECO3_CHECKS)/chains/chains.log
 .PHONY: check-eco3-chains
 
-# The ECO 3 netlist against the twice-patched RTL.
+# The ECO 3 netlist against the twice-patched RTL. The proof pairs
+# registers by name and by behaviour, and finds no partner for a spare flop
+# that holds a new register, so it reads a copy of the netlist in which that
+# flop has the name that synthesis of the new RTL gives the register. The
+# name guides the search and is not believed: a copy that gives the name to
+# the module's other, unused flop must fail.
+ECO3_REGISTER := u_chain.desc_seen
+ECO3_EQUIV_NETLIST ?= $(ECO3_BUILD)/equiv_netlist/final.v
+ECO3_EQUIV_DIR ?= $(ECO3_BUILD)/equiv
+$(ECO3_BUILD)/equiv_netlist/final.v: $(ECO3_ECO)/final.v $(ECO3_PLAN)/flop.txt $(ECO3_SYNTH)/synth.v \
+  scripts/name_spare_register.py
+	mkdir -p $(@D)
+	python3 scripts/name_spare_register.py --netlist $< --spare $(ECO3_PLAN)/flop.txt --synth $(ECO3_SYNTH)/synth.v \
+	  --register $(ECO3_REGISTER) --output $@
 eco3-equiv: private RTL_FILES := $(ECO3_RTL_FILES)
 eco3-equiv: private SYNTH := $(ECO3_SYNTH)
-eco3-equiv: $(ECO3_ECO)/final.v $(ECO3_SYNTH)/synth.v
-	$(call prove,$<,$(ECO3_BUILD)/equiv)
-.PHONY: eco3-equiv
+eco3-equiv: $(ECO3_EQUIV_NETLIST) $(ECO3_SYNTH)/synth.v
+	$(call prove,$<,$(ECO3_EQUIV_DIR))
+
+ECO3_EQUIV_CASE := $(ECO3_BUILD)/equiv_case
+test-eco3-equiv: $(ECO3_ECO)/final.v $(ECO3_PLAN)/flop.txt $(ECO3_SYNTH)/synth.v
+	rm -rf $(ECO3_EQUIV_CASE) && mkdir -p $(ECO3_EQUIV_CASE)
+	sed 's/_dff_0$$/_dff_1/' $(ECO3_PLAN)/flop.txt > $(ECO3_EQUIV_CASE)/flop.txt
+	! cmp -s $(ECO3_PLAN)/flop.txt $(ECO3_EQUIV_CASE)/flop.txt
+	python3 scripts/name_spare_register.py --netlist $< --spare $(ECO3_EQUIV_CASE)/flop.txt \
+	  --synth $(ECO3_SYNTH)/synth.v --register $(ECO3_REGISTER) --output $(ECO3_EQUIV_CASE)/final.v
+	! $(MAKE) --no-print-directory eco3-equiv ECO3_EQUIV_NETLIST=$(ECO3_EQUIV_CASE)/final.v \
+	  ECO3_EQUIV_DIR=$(ECO3_EQUIV_CASE)/proof > $(ECO3_EQUIV_CASE)/make.log 2>&1
+	test -s $(ECO3_EQUIV_CASE)/proof/equiv.log
+.PHONY: eco3-equiv test-eco3-equiv
 
 # Every spare flop, the used one too, stays on an ungated core leaf.
 check-eco3-clock-pins:
@@ -1236,7 +1260,7 @@ test-eco3-plan: $(ECO3_START)/final.def $(ECO3_START)/final.v
 	mkdir -p $(ECO3_CHECKS)/plan
 	! python3 scripts/eco3_plan.py --netlist $(ECO3_START)/final.v --def $(ECO3_START)/final.def \
 	  --liberty $(SLOW_LIBS) $(MACRO_LIBS) --expect-registers 143 --edits $(ECO3_CHECKS)/plan/edits.txt \
-	  --nets $(ECO3_CHECKS)/plan/nets.txt > $(ECO3_CHECKS)/plan/plan.log 2>&1
+	  --nets $(ECO3_CHECKS)/plan/nets.txt --flop $(ECO3_CHECKS)/plan/flop.txt > $(ECO3_CHECKS)/plan/plan.log 2>&1
 	grep -q "reaches 144 tag registers, expected 143" $(ECO3_CHECKS)/plan/plan.log
 ECO3_EDIT_CASES := fill move missing_net
 test-eco3-edits: $(ECO3_PLAN)/edits.txt

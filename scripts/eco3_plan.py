@@ -130,6 +130,7 @@ def main():
                         help="tag registers whose next state the select reaches")
     parser.add_argument("--edits", required=True)
     parser.add_argument("--nets", required=True, help="the nets that the edit routes again, one a line")
+    parser.add_argument("--flop", required=True, help="where the name of the spare flop that holds the flag goes")
     arguments = parser.parse_args()
 
     design = netlist.Design(arguments.netlist, netlist.read_liberty(arguments.liberty))
@@ -275,6 +276,8 @@ def main():
         sys.exit(f"the edit's nets are not distinct: {nets}")
     with open(arguments.nets, "w") as channel:
         channel.write("\n".join(nets) + "\n")
+    with open(arguments.flop, "w") as channel:
+        channel.write(flop + "\n")
     print(f"plan: {len(edits) - 4} pin connections on {len(nets)} nets")
 
 
