@@ -1122,7 +1122,7 @@ eco3-plan: $(ECO3_PLAN)/edits.txt
 ECO3_ECO := $(ECO3_BUILD)/eco
 $(ECO3_ECO)/inputs.sha: $(ECO3_START)/final.def $(ECO3_PLAN)/edits.txt $(ECO3_PLAN)/nets.txt FORCE
 	$(call stamp,eco3,$(ECO3_START)/final.def $(ECO3_PLAN)/edits.txt $(ECO3_PLAN)/nets.txt $(FLOW_COMMON) \
-	  flow/eco3.tcl flow/eco3_route.tcl flow/eco3_report.tcl scripts/splice_routes.py,$(FLOW_VARIABLES),ROUTING)
+	  flow/eco3.tcl flow/eco3_route.tcl flow/eco3_report.tcl flow/eco2_report.tcl scripts/splice_routes.py,$(FLOW_VARIABLES),ROUTING)
 $(ECO3_ECO)/final.def $(ECO3_ECO)/final.v &: $(ECO3_ECO)/inputs.sha
 	$(call eco3_start_guard,$(ECO3_START))
 	ECO3_REPORT=eco3_before ECO3_NETS=$(ECO3_PLAN)/nets.txt FLOW_IN=$(ECO3_START)/final.def FLOW_OUT=$(ECO3_ECO) \
