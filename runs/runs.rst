@@ -358,3 +358,13 @@ after it. Area is standard cells by LEF, macros apart (26,089 um2).
      - 0 router, deck pass
      - not recorded
      - release_1_2
+   * - ECO 3, stage and level
+     - 02c535b (stage), d288580 (level)
+     - ECO 3 stage, sign-off of the level
+     - +27.2
+     - 0
+     - +1.0 (SS), +1.8 (FF)
+     - none
+     - 0 router, deck pass
+     - 11,715 (placed)
+     - eco3
