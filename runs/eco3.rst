@@ -178,7 +178,7 @@ no row before the release run::
 **Proof against the RTL.** The project's own proof (``make eco3-equiv``)
 pairs registers by name and by behaviour. On the ECO 3 netlist as it is, it
 found no partner for ``spare_60_dff_0``, whose name says nothing of the
-register that it now holds, and gave no answer after 4.5 minutes (173 golden
+register that it now holds, and gave no answer after 4.5 minutes (172 golden
 and 175 spare registers without a partner). With the core and fabric resets
 named it was still searching after 37 minutes, and we stopped it. The proof
 now reads a copy of the netlist in which the spare flop carries the name
