@@ -504,7 +504,7 @@ signoff:
 	  test-check-eco2-clock-pins check-eco2-scan test-check-eco2-scan test-eco2-spare-list eco2-equiv \
 	  check-eco2-flat-timing check-eco2-pin-partners check-eco2-pair-grid-drop \
 	  eco3-checks check-eco3-flow test-eco3-start test-eco3-plan test-eco3-edits check-eco3-clock-pins \
-	  check-eco3-chains eco3-equiv test-eco3-equiv eco3-mask-layers test-eco3-mask-layers \
+	  check-eco3-chains test-check-eco3-chains eco3-equiv test-eco3-equiv eco3-mask-layers test-eco3-mask-layers \
 	  check-eco3-flat-timing check-eco3-pin-partners check-eco3-pair-grid-drop
 .PHONY: signoff
 
@@ -710,7 +710,7 @@ ci: macro-power-views
 	$(CI_SIGNOFF) signoff/$(ECO2).toml --only lock,design,bench --out build/signoff/ci_eco2_function
 	$(CI_SIGNOFF) signoff/$(ECO2).toml --early $(ECO2_ECO)/final.def --out build/signoff/ci_eco2_early
 	$(MAKE) eco3 test-eco3-start check-eco3-flow test-eco3-plan test-eco3-edits check-eco3-clock-pins \
-	  check-eco3-chains eco3-equiv
+	  check-eco3-chains test-check-eco3-chains eco3-equiv
 	$(CI_SIGNOFF) signoff/$(ECO3).toml --only lock,design,bench --out build/signoff/ci_eco3_function
 	$(CI_SIGNOFF) signoff/$(ECO3).toml --early $(ECO3_ECO)/final.def --out build/signoff/ci_eco3_early
 	$(MAKE) views check-pin-partners test-check-pin-partners
@@ -1207,12 +1207,20 @@ eco3-checks: $(ECO3_ECO)/final.def
 # integration notes name for the test patterns.
 ECO3_CHAIN := 10
 ECO3_CHAIN_LENGTH := 1010
-check-eco3-chains: $(ECO3_ECO)/final.v
-	mkdir -p $(ECO3_CHECKS)/chains
-	python3 scripts/scan_chains.py --netlist $< --chains 16 --include $(ECO3_CHECKS)/chains/chains.svh \
-	  > $(ECO3_CHECKS)/chains/chains.log
-	grep -E '^chain +$(ECO3_CHAIN): +$(ECO3_CHAIN_LENGTH) flops' $(ECO3_CHECKS)/chains/chains.log
-.PHONY: check-eco3-chains
+ECO3_CHAIN_NETLIST ?= $(ECO3_ECO)/final.v
+ECO3_CHAIN_DIR ?= $(ECO3_CHECKS)/chains
+check-eco3-chains:
+	mkdir -p $(ECO3_CHAIN_DIR)
+	python3 scripts/scan_chains.py --netlist $(ECO3_CHAIN_NETLIST) --chains 16 --include $(ECO3_CHAIN_DIR)/chains.svh \
+	  > $(ECO3_CHAIN_DIR)/chains.log
+	grep -E '^chain +$(ECO3_CHAIN): +$(ECO3_CHAIN_LENGTH) flops' $(ECO3_CHAIN_DIR)/chains.log
+
+# Release 1.2's netlist, whose chain 10 is one flop shorter, must fail.
+test-check-eco3-chains:
+	! $(MAKE) --no-print-directory check-eco3-chains ECO3_CHAIN_NETLIST=$(ECO2_ECO)/final.v \
+	  ECO3_CHAIN_DIR=$(ECO3_CHECKS)/chains_case > /dev/null 2>&1
+	grep -qE '^chain +$(ECO3_CHAIN): +1009 flops' $(ECO3_CHECKS)/chains_case/chains.log
+.PHONY: check-eco3-chains test-check-eco3-chains
 
 # The ECO 3 netlist against the twice-patched RTL. The proof pairs
 # registers by name and by behaviour, and finds no partner for a spare flop
