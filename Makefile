@@ -694,14 +694,16 @@ macro-power-views: $(MACRO_POWER_LIBS)
 # session's refusals and the proof against the twice-patched RTL. A miss
 # passes only where signoff/pending lists it.
 # The function runs, the block with its ECOs, and the pair, which reads the
-# committed views, go side by side, and within the block the timing items
-# beside the ECO stages. The sources of the ECO levels are made first,
-# because both sides read them.
+# committed views, go side by side, and the block's timing items run beside
+# its ECO stages. Every make inside them runs its targets in order (-j1),
+# since a later target reads what an earlier one builds, and only one make
+# at a time may touch the block's stage stamps. The sources of the ECO
+# levels are made first, because both sides read them.
 CI_SIGNOFF := signoff run -j $(THREADS)
-CI_PARALLEL := $(MAKE) -j 3 --output-sync=recurse
+CI_SERIAL := $(MAKE) -j1
 ci: macro-power-views
-	$(MAKE) eco1-src eco3-src
-	$(CI_PARALLEL) ci-function ci-block ci-pair
+	$(CI_SERIAL) eco1-src eco3-src
+	$(MAKE) -j 3 --output-sync=recurse ci-function ci-block ci-pair
 
 ci-function:
 	$(CI_SIGNOFF) signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
@@ -711,30 +713,32 @@ ci-function:
 	$(CI_SIGNOFF) signoff/$(ECO3).toml --only lock,design,bench --out build/signoff/ci_eco3_function
 
 ci-block:
-	$(MAKE) flow
-	$(CI_PARALLEL) ci-block-timing ci-ecos
-
-ci-block-timing:
-	$(MAKE) check-flow check-floorplan test-check-floorplan
+	$(CI_SERIAL) flow
+	$(CI_SERIAL) check-flow check-floorplan test-check-floorplan
 	$(CI_SIGNOFF) signoff/$(DESIGN).toml --early $(PLACE)/place.def --out build/signoff/ci_early
-	$(CI_SIGNOFF) signoff/$(DESIGN).toml --only slack,electrical,sdc,constrained,exceptions --out build/signoff/ci_timing
+	mkdir -p build/signoff
+	$(CI_SIGNOFF) signoff/$(DESIGN).toml --only slack,electrical,sdc,constrained,exceptions --out build/signoff/ci_timing \
+	  > build/signoff/ci_timing.log 2>&1 & timing=$$!; \
+	  $(CI_SERIAL) ci-ecos; status=$$?; \
+	  wait $$timing; timing_status=$$?; cat build/signoff/ci_timing.log; \
+	  test $$status = 0 && test $$timing_status = 0
 
 ci-ecos:
-	$(MAKE) equiv
-	$(MAKE) eco1 check-eco1-flow test-eco1-change check-eco1-clock-pins test-check-eco1-clock-pins eco1-equiv
+	$(CI_SERIAL) equiv
+	$(CI_SERIAL) eco1 check-eco1-flow test-eco1-change check-eco1-clock-pins test-check-eco1-clock-pins eco1-equiv
 	$(CI_SIGNOFF) signoff/$(ECO1).toml --early $(ECO1_ECO)/final.def --out build/signoff/ci_eco1_early
-	$(MAKE) eco2 test-eco2-start check-eco2-flow check-spares test-check-spares check-eco2-clock-pins \
+	$(CI_SERIAL) eco2 test-eco2-start check-eco2-flow check-spares test-check-spares check-eco2-clock-pins \
 	  test-check-eco2-clock-pins check-eco2-scan test-check-eco2-scan test-eco2-spare-list
 	$(CI_SIGNOFF) signoff/$(ECO2).toml --early $(ECO2_ECO)/final.def --out build/signoff/ci_eco2_early
-	$(MAKE) eco3 test-eco3-start check-eco3-flow test-eco3-plan test-eco3-edits check-eco3-clock-pins \
+	$(CI_SERIAL) eco3 test-eco3-start check-eco3-flow test-eco3-plan test-eco3-edits check-eco3-clock-pins \
 	  check-eco3-chains test-check-eco3-chains eco3-equiv
 	$(CI_SIGNOFF) signoff/$(ECO3).toml --early $(ECO3_ECO)/final.def --out build/signoff/ci_eco3_early
-	$(MAKE) views check-pin-partners test-check-pin-partners
+	$(CI_SERIAL) views check-pin-partners test-check-pin-partners
 
 ci-pair:
-	$(MAKE) pair-early pair-route check-pair-route test-check-pair-route check-pair-pin-partners test-check-pair-pin-partners \
-	  check-pair-grid-drop test-check-pair-grid-drop
-.PHONY: ci ci-function ci-block ci-block-timing ci-ecos ci-pair
+	$(CI_SERIAL) pair-early pair-route check-pair-route test-check-pair-route check-pair-pin-partners \
+	  test-check-pair-pin-partners check-pair-grid-drop test-check-pair-grid-drop
+.PHONY: ci ci-function ci-block ci-ecos ci-pair
 
 # The pair's router must end clean unless signoff/pending lists its routing.
 # The last router run may be the hold repair's, so its log is read after the
