@@ -59,6 +59,26 @@ rinjani_pke_eco2,spectrum_rate_ratio,1
 rinjani_pke_eco2,synth_cells,55715
 rinjani_pke_eco2,timed_endpoints,67764
 rinjani_pke_eco2,wire_length_um,890541
+rinjani_pke_eco3,bench_lanes,16
+rinjani_pke_eco3,bench_workload_cycles,1024
+rinjani_pke_eco3,bench_workload_end_ns,16296.4
+rinjani_pke_eco3,bench_workload_spectra,64
+rinjani_pke_eco3,bench_workload_start_ns,15538.4
+rinjani_pke_eco3,cell_area_um2,11714.8
+rinjani_pke_eco3,core_area_um2,29080.2
+rinjani_pke_eco3,die_area_um2,60862.3
+rinjani_pke_eco3,excepted_endpoints,2336
+rinjani_pke_eco3,exceptions,10
+rinjani_pke_eco3,hold_slack_ns,0.000998
+rinjani_pke_eco3,max_delays_ns,0.74
+rinjani_pke_eco3,period_ns,0.7407
+rinjani_pke_eco3,pixel_rate_gpixel_s,21.6012
+rinjani_pke_eco3,power_mw,98.1584
+rinjani_pke_eco3,setup_slack_ns,0.027212
+rinjani_pke_eco3,spectrum_rate_ratio,1
+rinjani_pke_eco3,synth_cells,56300
+rinjani_pke_eco3,timed_endpoints,67768
+rinjani_pke_eco3,wire_length_um,890580
 rinjani_pke_pair-1.0,bench_lanes,16
 rinjani_pke_pair-1.0,bench_workload_cycles,1024
 rinjani_pke_pair-1.0,bench_workload_end_ns,20396.4
@@ -110,3 +130,20 @@ rinjani_pke_pair-1.2,setup_slack_ns,0.007501
 rinjani_pke_pair-1.2,synth_cells,8
 rinjani_pke_pair-1.2,timed_endpoints,2270
 rinjani_pke_pair-1.2,wire_length_um,16201.5
+rinjani_pke_pair-1.3,bench_lanes,16
+rinjani_pke_pair-1.3,bench_workload_cycles,1024
+rinjani_pke_pair-1.3,bench_workload_end_ns,20396.4
+rinjani_pke_pair-1.3,bench_workload_spectra,128
+rinjani_pke_pair-1.3,bench_workload_start_ns,19638.4
+rinjani_pke_pair-1.3,cell_area_um2,92.9183
+rinjani_pke_pair-1.3,core_area_um2,143206
+rinjani_pke_pair-1.3,die_area_um2,143206
+rinjani_pke_pair-1.3,excepted_endpoints,0
+rinjani_pke_pair-1.3,exceptions,2
+rinjani_pke_pair-1.3,hold_slack_ns,0.010299
+rinjani_pke_pair-1.3,period_ns,0.7407
+rinjani_pke_pair-1.3,power_mw,197.112
+rinjani_pke_pair-1.3,setup_slack_ns,0.007501
+rinjani_pke_pair-1.3,synth_cells,8
+rinjani_pke_pair-1.3,timed_endpoints,2270
+rinjani_pke_pair-1.3,wire_length_um,16201.5
