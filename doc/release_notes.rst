@@ -1,6 +1,108 @@
 Rinjani-PKE release notes
 =========================
 
+Release 1.3
+-----------
+
+Release 1.3 changes one rule of the line tag. The first spectrum after a
+core reset binds the timestamp in force when its beat 0 is transferred,
+whatever its point number, as a spectrum of point 0 does, so that a chip
+that resumes a line after a core reset can place the resumed points
+(*Rinjani-PKE interface*, Line timestamp). A strobe counts from the second
+edge that samples ``core_rst_n`` high. The ports, pins and their order, the
+register map, throughput, latency, word order, ``ID`` and outline are
+release 1.2's.
+
+The change was made as ECO 3 in the metal and via layers alone, on the
+routed release 1.2 block and with its spares: no cell was added, removed,
+moved or resized, and no fill changed. The stage starts from ECO 2's layout
+as make rebuilds it and stops unless that DEF and its netlist carry the
+checksums of the release 1.2 sign-off run. ECO 2's stage and plan scripts
+are locked, as ECO 1's are.
+
+What changed
+~~~~~~~~~~~~
+
+* RTL: one register in the chain's descriptor queue, ``desc_seen``, and one
+  term in the tag select, written as a patch in ``eco/line_tag/`` beside
+  those of the reference model and the testbench.
+* Netlist: the point 0 decode of the tag select, ``_046633_``, is now driven
+  through ``spare_60_nor2_0`` and ``spare_60_inv_0``, which OR in the
+  complement of ``desc_seen``. ``spare_60_dff_0`` holds ``desc_seen``, with
+  its synchronous reset and set in ``spare_60_aoi21`` at its D pin. The
+  decode's four loads, the ``bound_tag`` data and enable among them, take
+  the new select unchanged.
+* Routing: ten nets, on M2 and M3 only, with every other wire held.
+* Masks: M2, M3, M4, M5, M6, V1, V2, V3, V4 and V5 differ from release 1.2,
+  and no layer below M1 does (``make eco3-mask-layers``). The chip makes
+  these ten masks again.
+* Scan: the used spare flop joins chain 10, which grows from 1,009 to 1,010
+  flops and no longer inverts. Its test patterns must be generated again.
+* Views: the GDS, Liberty at SS, TT and FF (``views_1.3/``), netlists and
+  SPEF are new. No Liberty arc moves by more than 0.1 ps from release 1.2's,
+  but the typical view lost a table template, so the views are released
+  again. The LEF and pin order equal release 1.0's byte for byte. The spare
+  list marks the four spares that the change used.
+* Benches: the ``core_reset`` run of the ECO 3 level resumes lines at eight
+  points after a minimum-length core reset, with the strobe at seven places
+  around the reset's release, no strobe, point 0 first, a cut or held first
+  spectrum, a stray beat, a second reset in each cycle up to the
+  descriptor's write, and a fabric reset alone. The new checks fail on the
+  release 1.2 RTL and pass on 1.3.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+From a fresh clone of commit 54fb73a with ``build/`` empty, ``make signoff
+SIGNOFF_FLAGS=--record`` built the four releases to GDS, ran the sign-off
+command on the eight levels and every project check on the four releases,
+and ended with exit status 0 (``runs/release_1_3.rst``). The project checks
+on the 1.3 block include the clock tree at three corners and both modes,
+the Vt share, utilization, the floorplan and scan check with the used spare
+flop on its chain, scan shift through all 16 chains, unknowns after reset on
+the twice-patched RTL, the flow check on the stage's route, the clock pins
+of every spare flop, chain 10's length, the proof that the routed netlist
+equals the twice-patched RTL, the mask layer comparison, flat timing of the
+pair with the 1.3 views and the pin partners, each with its must-fail cases.
+
+* ``rinjani_pke_eco3``: SIGNOFF PASS, 30 checks in the recorded run, among
+  them ``frozen`` (ports, base layers with fill, clock tree, pins, pin order
+  and outline kept against the routed release 1.2 block), ``goals`` (no cell
+  added, removed, moved or resized, 10 nets routed again), ``equiv``
+  against the resynthesized 1.3 RTL and ``rebuilt`` (the LEF and pin order
+  equal release 1.0's, the Liberty views and the spare list equal
+  ``views_1.3/``). The release run that followed in the same clone,
+  with the recorded figures committed (d257507), gave SIGNOFF PASS with 31
+  checks.
+* ``rinjani_pke``, ``rinjani_pke_eco1`` and ``rinjani_pke_eco2``: SIGNOFF
+  PASS, 29, 30 and 30 checks, in the same run, with 100% of lines and
+  branches covered.
+* ``rinjani_pke_pair-1.0`` to ``-1.3``: 27 checks pass in each, and the
+  static drop on VDD stays on its 'tool:' row (SIGNOFF OPEN). The 1.3 pair
+  meets setup by 7.5 ps and hold by 10.3 ps.
+
+Release 1.3 is therefore **not signed off** as a whole, for the same reason
+as releases 1.0 to 1.2.
+
+What is open and why
+~~~~~~~~~~~~~~~~~~~~
+
+* ``rinjani_pke_pair:ir:drop/VDD``, as before, in all four pair runs. The
+  sign-off command of version 1.6d was tried again and still draws each
+  block's whole current at its centre row.
+* The project's proof of the ECO 3 netlist needs the used spare flop under
+  its register's synthesized name, which the equivalence tool takes as a
+  hint; on the netlist as it is, the tool finds no partner for the flop and
+  gives no answer. The sign-off command's ``equiv`` and ``rtl`` items pass
+  without it.
+* The route takes each changed net whole, so wires that four nets had on M4
+  to M6 are redrawn on M2 and M3, and M4 to M6 and V3 to V5 are made again
+  though no new wire lies on them.
+* The pair's bench has no case of the 1.3 rule, and no bench sends a strobe
+  less than 32 cycles before a spectrum that binds.
+* Hold at SS is +1.0 ps on the released path from ``scan_in[5]`` to
+  ``u_centroid.queue_pixel[0][5]`` (release 1.2: +0.5 ps).
+
 Release 1.2
 -----------
 

@@ -368,3 +368,23 @@ after it. Area is standard cells by LEF, macros apart (26,089 um2).
      - 0 router, deck pass
      - 11,715 (placed)
      - eco3
+   * - release 1.3, ECO 3 level
+     - 54fb73a (fresh clone), release run at d257507
+     - sign-off, recorded and released
+     - +27.2
+     - 0
+     - +1.0 (SS), +1.8 (FF)
+     - none
+     - 0 router, deck pass
+     - 11,715 (placed)
+     - release_1_3
+   * - release 1.3, blocks 1.0, 1.1 and 1.2 and pairs 1.0 to 1.3
+     - 54fb73a (fresh clone)
+     - sign-off, recorded (pairs open on the VDD tool row)
+     - pairs +6.7, +6.5, +7.5 and +7.5
+     - 0
+     - pairs +10.3
+     - none
+     - 0 router, deck pass
+     - not recorded
+     - release_1_3
