@@ -5,9 +5,7 @@ import argparse
 import re
 import sys
 
-
-def instance_names(text):
-    return re.findall(r"^\s*\w+\s+(\\\S+|[\w$]+)\s*\(", text, re.M)
+from eco_netlist_change import read_netlist
 
 
 def main():
@@ -22,17 +20,18 @@ def main():
     spare = open(arguments.spare).read().strip()
     if not re.fullmatch(r"spare_\d+_dff_\d", spare):
         sys.exit(f"{arguments.spare}: {spare!r} is not a spare flop")
-    synthesized = [name.lstrip("\\") for name in instance_names(open(arguments.synth).read())]
+    _, synthesized = read_netlist(arguments.synth)
     found = [name for name in synthesized if name == arguments.register or name.startswith(arguments.register + "$")]
     if len(found) != 1:
         sys.exit(f"{arguments.synth}: {len(found)} registers named {arguments.register}")
 
+    _, instances = read_netlist(arguments.netlist)
+    if found[0] in instances:
+        sys.exit(f"{arguments.netlist}: {found[0]} is already taken")
     text = open(arguments.netlist).read()
     pattern = re.compile(r"^(\s*\w+\s+)%s(\s*\()" % re.escape(spare), re.M)
     if len(pattern.findall(text)) != 1:
         sys.exit(f"{arguments.netlist}: no single instance {spare}")
-    if found[0] in (name.lstrip("\\") for name in instance_names(text)):
-        sys.exit(f"{arguments.netlist}: {found[0]} is already taken")
     text = pattern.sub(lambda match: f"{match.group(1)}\\{found[0]} {match.group(2)}", text)
     with open(arguments.output, "w") as output:
         output.write(text)
