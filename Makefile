@@ -520,11 +520,11 @@ checks:
 # FLOW CHECK
 # The routed block must be free of unconstrained endpoints, unmatched
 # constraints, illegal macros, untied supplies, unrouted nets and router
-# violations, unless signoff/pending lists the miss. Slack is judged by the
+# violations, unless tb/pending lists the miss. Slack is judged by the
 # sign-off command's own timing checks.
 CHECK_FLOW_DEF ?= $(ROUTE)/final.def
 CHECK_FLOW_ROUTE_LOG ?= $(ROUTE)/route.log
-CHECK_FLOW_PENDING ?= signoff/pending
+CHECK_FLOW_PENDING ?= tb/pending
 CHECK_FLOW_NAME ?= $(DESIGN)
 CHECK_FLOW_OUT ?= $(BUILD)/check_flow
 check-flow: $(CHECK_FLOW_DEF)
@@ -692,7 +692,7 @@ macro-power-views: $(MACRO_POWER_LIBS)
 # clock pin and scan checks. ECO 3 edits ECO 2's layout behind its own
 # guard, and is held to the flow, clock pin and chain checks, the edit
 # session's refusals and the proof against the twice-patched RTL. A miss
-# passes only where signoff/pending lists it.
+# passes only where tb/pending lists it.
 # The function runs, the block with its ECOs, and the pair, which reads the
 # committed views, go side by side, and the block's timing items run beside
 # its ECO stages. Every make inside them runs its targets in order (-j1),
@@ -740,7 +740,7 @@ ci-pair:
 	  test-check-pair-pin-partners check-pair-grid-drop test-check-pair-grid-drop
 .PHONY: ci ci-function ci-block ci-ecos ci-pair
 
-# The pair's router must end clean unless signoff/pending lists its routing.
+# The pair's router must end clean unless tb/pending lists its routing.
 # The last router run may be the hold repair's, so its log is read after the
 # route stage's.
 PAIR_ROUTE_LOG ?= $(PAIR_ROUTE)/route.log $(PAIR_ROUTE)/hold.log
@@ -748,7 +748,7 @@ check-pair-route: $(PAIR_ROUTE)/final.def
 	@count=$$(cat $(PAIR_ROUTE_LOG) | grep -o "Number of violations = [0-9]*" | tail -1 | grep -o "[0-9]*$$"); \
 	  test -n "$$count" || { echo "the pair's route log has no violation count"; exit 1; }; \
 	  echo "pair router violations: $$count"; \
-	  test "$$count" = 0 || grep -q "^$(PAIR):routing" signoff/pending
+	  test "$$count" = 0 || grep -q "^$(PAIR):routing" tb/pending
 .PHONY: check-pair-route
 
 # The pair's west and east ports keep the blocks' pin partner rule.
@@ -789,7 +789,7 @@ test-check-pair-route:
 # The flow check must fail on a constraint that matches nothing.
 test-check-flow: $(ROUTE)/final.def
 	! FLOW_IN=$(ROUTE)/final.def FLOW_OUT=$(BUILD)/check_flow_bad CHECK_ROUTE_LOG=$(ROUTE)/route.log \
-	  CHECK_PENDING=signoff/pending CHECK_NAME=$(DESIGN) FLOW_SDC=tests/cases/check_flow/unmatched.sdc \
+	  CHECK_PENDING=tb/pending CHECK_NAME=$(DESIGN) FLOW_SDC=tests/cases/check_flow/unmatched.sdc \
 	  $(call layout,scripts/check_flow.tcl,$(BUILD)/check_flow_bad.log)
 	grep "constraint matches nothing: get_ports chain_out_parity" $(BUILD)/check_flow_bad.log
 .PHONY: test-check-flow
