@@ -544,3 +544,77 @@ the reading.
        flops, and say that its patterns must be generated again.
      - scan shift through all 16 chains in ``make eco3-checks``; ``make
        check-eco3-chains`` holds chain 10 to the length in the notes
+
+Release 1.4 (1.5 GHz grade)
+---------------------------
+
+The plan for the 1.5 GHz grade was read against the requirements, this
+specification, the interface, the integration notes, the functional SDC,
+the sign-off configurations, the pair's run records, the pin order and the
+bench's clock setup before the grade was built (G1 to G4). No flow was run
+for the reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The reset hop was derived as 740.7 - 22 - 75 - 15 = 628.7 ps, about
+       590 ps after the derate, and two block widths (695 um) took about
+       530 ps on the pair. At 666.6 ps the same sum is 554.6 ps, about
+       527 ps after the derate, which is 3 ps short before the taps' error
+       of 15 ps early to 7.7 ps late on the 1.35 GHz pair, so the grade's
+       pair misses setup on its reset hops.
+     - high
+     - The grade's pair builds its reset stages with faster repeaters or
+       shorter hops and times its longest hop with the taps' measured
+       error. The integration notes give the built stages, the hop length,
+       the stage count for a row of eight and the edges on which the
+       chain's and timestamp's sources start.
+     - ``rinjani_pke_pair_1500`` sign-off ``slack`` at SS and FF; the
+       integration notes read against the pair's built stages
+   * - G2
+     - At 1.35 GHz the pair's south port buffer and strip wire took 21 to
+       36 ps between the pair's spectrum ports and the block pins, paid from
+       about 33 ps of the block's spare slack on ``spec_first``. A grade
+       block that closes ``spec_first`` at +10 ps passes its own sign-off,
+       and the grade's pair then misses by 12 to 26 ps on all 201 spectrum
+       inputs.
+     - medium
+     - The grade closes its spectrum inputs and ``spec_ready`` with at
+       least 25 ps of setup slack at SS inside the block, checked from the
+       block's own paths, and the pair's run judges the sum.
+     - ``make check-grade-spectrum-margin`` and its must-fail case ``make
+       test-check-grade-spectrum-margin``; ``rinjani_pke_pair_1500``
+       sign-off ``slack``
+   * - G3
+     - 1/1.5 GHz is 666.67 ps. Written 666.7 ps, the throughput goal gives
+       256 x 64 / (1,024 x 0.6667 ns) = 23.9988 Gpixel/s, under 24.0. The
+       release 1.3 design description runs all 12 bench runs at the
+       bench's default of 0.7407 ns, so the grade's core clock at 3.75 times
+       the fabric clock is never simulated.
+     - medium
+     - The period is 666.6 ps (0.6666 ns) in the limits, the SDC and the
+       crossing bound, rounded down as 740.7 ps was (24.0024 Gpixel/s). The
+       grade's own design description passes ``+period_ns=0.6666`` to every
+       one of release 1.3's bench runs, with the bench locked.
+     - ``rinjani_pke_1500`` sign-off ``goals``; its ``bench`` and
+       ``gatesim`` items, whose logs print the core period
+   * - G4
+     - The pin order's budget column is the functional SDC's delay outside
+       the block, 458 ps on the 163 chain and timestamp outputs. The
+       grade's SDC gives 384.6 ps, so a rebuilt pin order differs from
+       release 1.0's on 163 lines, and one copied from release 1.0 tells the
+       chip 458 ps, 73 ps more than the grade is built for.
+     - medium
+     - The pin order keeps release 1.0's edge, offset, layer, direction and
+       clock columns, and its budget column carries the grade's figures. The
+       LEF stays equal to release 1.0's byte for byte.
+     - the grade's ``[[rebuilt]]`` rows for its views and LEF; ``make
+       check-grade-pin-order`` and its must-fail case ``make
+       test-check-grade-pin-order``

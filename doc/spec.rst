@@ -990,3 +990,188 @@ release 1.3 ships its own views. The spare list of release 1.3 marks the
 four spares that the change used. The ECO 3 netlist is proved equal to the
 resynthesized twice-patched RTL, and chain 10's new length must be given to
 the test pattern generator.
+
+Release 1.4: the 1.5 GHz grade
+------------------------------
+
+Release 1.4 is a second grade of the block, closed at 1.5 GHz at SS, 0.63 V,
+100 C, for a faster line-rate product. The chip places it in the same slots
+as the 1.35 GHz block, without a change to the chip's floorplan, grid or
+software. The function is release 1.3's. The grade is the level
+``rinjani_pke_1500``, built again from RTL through synthesis, floorplan,
+placement, clock tree, routing and an ECO stage of its own, with its own
+design description, constraints and limits. The level
+``rinjani_pke_pair_1500`` abuts two grade instances and proves the abutment,
+the chain timing and the row's reset at the new period. The 1.35 GHz block
+of release 1.3 stays the product of record, and its levels build unchanged.
+
+**Period.** 1/1.5 GHz is 666.67 ps. The grade writes it as 666.6 ps
+(0.6666 ns), rounded down as 740.7 ps was, so that the grade is timed at no
+less than 1.5 GHz. At 16 lanes the block takes a spectrum every 16 cycles,
+so 64 spectra take 1,024 cycles, and the pixel rate is
+256 x 64 / (1,024 x 0.6666 ns) = 24.0024 Gpixel/s. That meets the grade's
+goal of 24.0 Gpixel/s. A period written 666.7 ps would give 23.9988 Gpixel/s
+and miss it.
+
+**Budgets.** The clock uncertainties and every budget outside the block are
+absolute, so they keep their 1.35 GHz values, and only what is left inside
+the block shrinks with the period. Chain and timestamp outputs are still
+held to 260 ps inside the block, which the neighbour's input budget assumes,
+and their output delay is therefore 666.6 - 22 - 260 = 384.6 ps. The chain
+and timestamp inputs keep their 260 ps input delay, which leaves their paths
+about 385 ps. The spectrum ports, with ``core_rst_n`` timed as a spectrum
+input, keep 330 ps outside in both directions, which leaves
+666.6 - 22 - 330 = 314.6 ps inside. The AHB ports keep 1.25 ns, half the 2.5 ns
+period of the 400 MHz fabric clock, and the shift mode stays at 200 MHz
+(5 ns) with the scan ports at a fifth of the period. Each crossing is
+bounded by one core period, ``set_max_delay 666.6`` without clock latency,
+with its hold check a false path as before. A register-to-register stage
+loses 74.1 ps of period, which is about 70 ps of logic and wire once the 5%
+late derate is taken out (74.1 / 1.05).
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - 1.35 GHz
+     - 1.5 GHz grade
+   * - core period
+     - 740.7 ps
+     - 666.6 ps
+   * - setup / hold uncertainty, ``core_clk``
+     - 22 / 8 ps
+     - 22 / 8 ps
+   * - logic and wire in a register stage at SS
+     - about 580 ps
+     - about 510 ps
+   * - chain and timestamp output delay
+     - 458 ps
+     - 384.6 ps
+   * - chain and timestamp input delay, path left inside
+     - 260 ps, about 458 ps
+     - 260 ps, about 385 ps
+   * - spectrum ports and ``core_rst_n``, outside / inside
+     - 330 / 388.7 ps
+     - 330 / 314.6 ps
+   * - block setup slack at SS on the spectrum inputs and ``spec_ready``
+     - none asked
+     - 25 ps at least
+   * - AHB-Lite ports
+     - 1.25 ns of 2.5 ns
+     - 1.25 ns of 2.5 ns
+   * - shift mode, scan ports
+     - 5 ns, 1 ns
+     - 5 ns, 1 ns
+   * - crossings (``set_max_delay``)
+     - 0.74 ns
+     - 0.6666 ns
+   * - reset retiming hop, buffered wire at SS
+     - about 590 ps
+     - about 527 ps
+   * - insertion / skew / west to east port registers
+     - 380 / 60 / 20 ps
+     - 380 / 60 / 20 ps
+   * - SLVT share of cells
+     - 28% at most
+     - 28% at most
+   * - static IR drop per rail, block / pair grid
+     - 1.0% / 1.0%
+     - 1.0% / 1.0%
+   * - SRAM power for IR, 256x256 / 256x128 / 64x64
+     - 8 / 3 / 1 mW
+     - 8.9 / 3.3 / 1.1 mW
+   * - pixel rate at 16 lanes
+     - 21.6 Gpixel/s
+     - 24.0024 Gpixel/s
+
+**Power and Vt.** The SRAM power figures for IR analysis scale with the
+clock by 1.5/1.35, from 8, 3 and 1 mW to 8.9, 3.3 and 1.1 mW. The block
+keeps 1.0% static IR drop per rail and the pair's grid the other 1.0%. SLVT
+stays at most 28% of cells, the product's leakage budget. Release 1.3 used
+6.6% (*Release 1.3 runs*), so SLVT is the first lever for the new period.
+The grade reports its SLVT share, its leakage at TT and its power at TT
+beside release 1.3's.
+
+**Die, pins and grid.** The grade keeps release 1.0's die of
+347.328 x 175.23 um, its macro row and every pin's edge, offset and layer,
+and its LEF must equal release 1.0's byte for byte. The chip's M8 straps
+keep their 21.6 um pitch and their offset (VDD 10.8 um above the south
+edge), so the block's M7 straps stay where they are. Utilization rises with
+upsizing and repair. It is measured and reported against release 1.3's
+61.85% and has no bound of its own, as long as the layout routes with no
+overflow.
+
+**Views.** The grade's hand-off views go to a folder of their own: GDS,
+LEF, Liberty at SS, TT and FF with clock latency, netlist, SPEF, the SDC of
+each mode, the pin order and the spare list. The pin order keeps release
+1.0's edge, offset, layer, direction and clock for every pin. Its budget
+column carries the grade's own figures from the functional SDC, so it
+differs from release 1.0's only on the 163 chain and timestamp outputs,
+which read 385 ps outside (384.6 ps, printed to the picosecond) instead of
+458. ``make check-grade-pin-order``
+compares the grade's pin order with release 1.0's, and
+``make test-check-grade-pin-order`` is its must-fail case.
+
+**Reset retiming.** The hop between two retiming registers is derived again
+at the grade's period. 666.6 ps less 22 ps of uncertainty, about 75 ps of
+clock-to-output and 15 ps of setup is 554.6 ps, and the 5% derate leaves
+about 527 ps of buffered wire. Two block widths (695 um) took about 530 ps
+on the 1.35 GHz pair, so the hop is 3 ps short even before the error of the
+spine taps. On the 1.35 GHz pair the taps landed between 15 ps early and
+7.7 ps late against their target (*Pair: retimed reset, edge strips and
+per-corner repair*, section Reset), and a hop launched from a late tap into
+an early one loses up to 22.7 ps more. The stages of the 1.35 GHz pair
+therefore cannot be reused as they are. The grade's pair builds its reset
+stages with faster repeaters or shorter hops, and times its longest hop with
+the taps' error measured on its own extracted routes. Where shorter hops add
+a stage, every rule that the pair level counts three edges after the port is
+counted at the new stage count, and the sources and consumers at a row's
+open ends take their reset from a stage with that count. The stages that the
+grade's pair builds, with their hop lengths and figures, the stage count for
+a row of eight at 1.5 GHz and the edges on which the chain's and the
+timestamp's sources must start are given in *Rinjani-PKE integration notes*.
+
+**Spectrum margin.** On the pair, a port buffer in the south strip and its
+wire sit between each of the pair's spectrum ports and the block pin behind
+it. At 1.35 GHz they took 21 to 36 ps (*Pair: retimed reset, edge strips and
+per-corner repair*, section Repair by corner), and that delay was paid from
+the block's spare slack on those pins. The grade therefore closes its
+spectrum inputs and ``spec_ready`` with at least 25 ps of setup slack at SS
+inside the block, which covers a repaired buffer and its wire, and the
+grade's pair judges the sum. ``make check-grade-spectrum-margin`` reads that
+slack from the block's own paths, and
+``make test-check-grade-spectrum-margin`` is its must-fail case.
+
+**Spares.** The spare cells are designed in at placement instead of added
+by an ECO. The grade takes release 1.2's module mix and count (88 modules
+of 16 cells) and its zones, and puts every spare flop on a permitted
+ungated leaf. Because the flops are placed before routing, no released M2
+wire keeps them away from the macro row, and every core-clock register must
+have a spare flop within about 20 um. In release 1.2, 847 registers did
+not. The spare list is a hand-off view.
+
+**Function and bench.** The grade is built from the twice-patched RTL that
+release 1.3 is proved against. A change for speed is made only where a
+placed report at 1.5 GHz shows a path that the layout cannot close. Each
+such change is a patch of its own under ``grade/``, a folder that no
+release's rule applies. The patch names the report that calls for it and
+keeps every port's cycle behaviour, so that the locked bench of release 1.3
+passes unchanged. The grade's netlists are proved equal to the RTL that the
+grade is built from. The grade's design description passes
+``+period_ns=0.6666`` to every one of release 1.3's bench runs, so the bench
+and the netlist simulations run the core at 3.75 times the 400 MHz fabric
+clock, against 3.375 at 1.35 GHz.
+
+**Closing the period.** Each lever is judged from the path reports at
+placement or global route, and they are taken in this order:
+
+- SLVT, spent by the synthesis price and by swaps in repair;
+- placement and buffering;
+- hold repair on the short branch of a path, not at a D pin that a setup
+  path shares;
+- useful skew inside the skew limit, never on a west or east port register;
+- RTL changes, as above.
+
+The period is not relaxed. If three different, well-founded attempts leave
+the grade short of 1.5 GHz, the best period, the paths that limit it and
+the next step are listed as pending and given in the README.

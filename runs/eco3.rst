@@ -180,7 +180,7 @@ pairs registers by name and by behaviour. On the ECO 3 netlist as it is, it
 found no partner for ``spare_60_dff_0``, whose name says nothing of the
 register that it now holds, and gave no answer after 4.5 minutes (172 golden
 and 175 spare registers without a partner). With the core and fabric resets
-named it was still searching after 37 minutes, and we stopped it. The proof
+named, the run was ended after 37 minutes without an answer. The proof
 now reads a copy of the netlist in which the spare flop carries the name
 that synthesis of the 1.3 RTL gives ``u_chain.desc_seen``; the name only
 guides the pairing, registers stay free, and the proof passed in 36 s. Given
