@@ -62,36 +62,40 @@ FLOW_COMMON := flow/setup.tcl $(FUNC_SDC) flow/platform.mk tools/tools.mk
 FLOW_VARIABLES := $(THREADS) $(FLOOR_CELL_AREA)
 
 FLOOR := $(BUILD)/floorplan
-FLOOR_SCRIPTS := flow/floorplan.tcl flow/power_grid.tcl flow/scan_replace.tcl
+FLOOR_TCL ?= flow/floorplan.tcl
+FLOOR_SCRIPTS := $(FLOOR_TCL) flow/power_grid.tcl flow/scan_replace.tcl
 $(FLOOR)/inputs.sha: $(SYNTH)/synth.v FORCE
 	$(call stamp,floorplan,$(SYNTH)/synth.v $(FLOW_COMMON) $(FLOOR_SCRIPTS),$(FLOW_VARIABLES),FLOORPLAN|PINS|POWER GRID|ROUTING)
 $(FLOOR)/floorplan.def: $(FLOOR)/inputs.sha
-	FLOW_IN=$(SYNTH)/synth.v FLOW_OUT=$(FLOOR) $(call layout,flow/floorplan.tcl,$(FLOOR)/floorplan.log)
+	FLOW_IN=$(SYNTH)/synth.v FLOW_OUT=$(FLOOR) $(call layout,$(FLOOR_TCL),$(FLOOR)/floorplan.log)
 floorplan: $(FLOOR)/floorplan.def
 .PHONY: floorplan
 
 PLACE := $(BUILD)/place
-PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl
+PLACE_TCL ?= flow/place.tcl
+PLACE_SCRIPTS := $(PLACE_TCL) flow/scan_stitch.tcl $(PLACE_EXTRA_SCRIPTS)
 $(PLACE)/inputs.sha: $(FLOOR)/floorplan.def FORCE
 	$(call stamp,place,$(FLOOR)/floorplan.def $(FLOW_COMMON) $(PLACE_SCRIPTS),$(FLOW_VARIABLES),SCAN|PLACEMENT)
 $(PLACE)/place.def: $(PLACE)/inputs.sha
-	FLOW_IN=$(FLOOR)/floorplan.def FLOW_OUT=$(PLACE) $(call layout,flow/place.tcl,$(PLACE)/place.log)
+	FLOW_IN=$(FLOOR)/floorplan.def FLOW_OUT=$(PLACE) $(call layout,$(PLACE_TCL),$(PLACE)/place.log)
 place: $(PLACE)/place.def
 .PHONY: place
 
 CTS := $(BUILD)/cts
+CTS_TCL ?= flow/cts.tcl
 $(CTS)/inputs.sha: $(PLACE)/place.def FORCE
-	$(call stamp,cts,$(PLACE)/place.def $(FLOW_COMMON) flow/cts.tcl,$(FLOW_VARIABLES),CLOCK TREE)
+	$(call stamp,cts,$(PLACE)/place.def $(FLOW_COMMON) $(CTS_TCL) $(CTS_EXTRA_SCRIPTS),$(FLOW_VARIABLES),CLOCK TREE)
 $(CTS)/cts.def: $(CTS)/inputs.sha
-	FLOW_IN=$(PLACE)/place.def FLOW_OUT=$(CTS) $(call layout,flow/cts.tcl,$(CTS)/cts.log)
+	FLOW_IN=$(PLACE)/place.def FLOW_OUT=$(CTS) $(call layout,$(CTS_TCL),$(CTS)/cts.log)
 cts: $(CTS)/cts.def
 .PHONY: cts
 
 ROUTE := $(BUILD)/route
+ROUTE_TCL ?= flow/route.tcl
 $(ROUTE)/inputs.sha: $(CTS)/cts.def FORCE
-	$(call stamp,route,$(CTS)/cts.def $(FLOW_COMMON) flow/route.tcl,$(FLOW_VARIABLES),CLOCK TREE|ROUTING)
+	$(call stamp,route,$(CTS)/cts.def $(FLOW_COMMON) $(ROUTE_TCL) $(ROUTE_EXTRA_SCRIPTS),$(FLOW_VARIABLES),CLOCK TREE|ROUTING)
 $(ROUTE)/final.def $(ROUTE)/final.v &: $(ROUTE)/inputs.sha
-	FLOW_IN=$(CTS)/cts.def FLOW_OUT=$(ROUTE) $(call layout,flow/route.tcl,$(ROUTE)/route.log)
+	FLOW_IN=$(CTS)/cts.def FLOW_OUT=$(ROUTE) $(call layout,$(ROUTE_TCL),$(ROUTE)/route.log)
 route: $(ROUTE)/final.def
 flow: route
 .PHONY: route flow
@@ -114,7 +118,8 @@ $(1)/$$(DESIGN).gds: $(2)
 	  -rd in_files='$$(CELL_GDS)' -rd seal_file= -rd layer_map= -rd out_file=$$@ -rd tech_file=$(1)/asap7.lyt \
 	  -r $$(FLOW_HOME)/util/def2stream.py > $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; exit 1; }
 endef
-$(eval $(call gds_rule,$(GDS),$(ROUTE)/final.def))
+GDS_DEF ?= $(ROUTE)/final.def
+$(eval $(call gds_rule,$(GDS),$(GDS_DEF)))
 gds: $(GDS)/$(DESIGN).gds
 .PHONY: gds
 
@@ -146,7 +151,8 @@ equiv: $(ROUTE)/final.v
 # SPEF at each corner, one corner a session. Each Liberty view joins the delay
 # arcs of the nominal block with the checks of the derated one.
 VIEWS := $(BUILD)/views
-VIEW_DEF := $(ROUTE)/final.def
+VIEW_DEF ?= $(ROUTE)/final.def
+VIEW_SDC_PREFIX ?= constraints/$(DESIGN)
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 VIEW_LIBS_ss := $(SLOW_LIBS)
@@ -156,9 +162,9 @@ export FLOW_RCX_RULES := $(RCX_RULES)
 
 # $(1): views folder, $(2): routed DEF
 define view_rules
-$(1)/$$(DESIGN)_%.sdc: $(2) flow/views/setup.tcl flow/views/constraints.tcl constraints/$$(DESIGN)_%.sdc
+$(1)/$$(DESIGN)_%.sdc: $(2) flow/views/setup.tcl flow/views/constraints.tcl $$(VIEW_SDC_PREFIX)_%.sdc
 	mkdir -p $(1)
-	FLOW_IN=$(2) FLOW_OUT=$(1) VIEW_MODE=$$* VIEW_MODE_SDC=constraints/$$(DESIGN)_$$*.sdc VIEW_LIBS='$$(SLOW_LIBS)' \
+	FLOW_IN=$(2) FLOW_OUT=$(1) VIEW_MODE=$$* VIEW_MODE_SDC=$$(VIEW_SDC_PREFIX)_$$*.sdc VIEW_LIBS='$$(SLOW_LIBS)' \
 	  $$(call layout,flow/views/constraints.tcl,$(1)/constraints_$$*.log)
 $(1)/$$(DESIGN).lef $(1)/$$(DESIGN).v $(1)/$$(DESIGN)_pg.v $(1)/$$(DESIGN).pins &: $(2) flow/views/setup.tcl flow/views/abstract.tcl $(1)/$$(DESIGN)_func.sdc
 	mkdir -p $(1)
@@ -201,10 +207,11 @@ release-views: $(addprefix $(VIEWS)/,$(RELEASED_VIEWS))
 # electrical limits still miss, reroutes only the nets it touched, and fills
 # again. Its final.def and final.v stand beside the route's.
 ECO := $(BUILD)/eco
+ECO_TCL ?= flow/eco.tcl
 $(ECO)/inputs.sha: $(ROUTE)/final.def FORCE
-	$(call stamp,eco,$(ROUTE)/final.def $(FLOW_COMMON) flow/eco.tcl,$(FLOW_VARIABLES),CLOCK TREE|ROUTING)
+	$(call stamp,eco,$(ROUTE)/final.def $(FLOW_COMMON) $(ECO_TCL) $(ECO_EXTRA_SCRIPTS),$(FLOW_VARIABLES),CLOCK TREE|ROUTING)
 $(ECO)/final.def $(ECO)/final.v &: $(ECO)/inputs.sha
-	FLOW_IN=$(ROUTE)/final.def FLOW_OUT=$(ECO) $(call layout,flow/eco.tcl,$(ECO)/eco.log)
+	FLOW_IN=$(ROUTE)/final.def FLOW_OUT=$(ECO) $(call layout,$(ECO_TCL),$(ECO)/eco.log)
 	@grep -E '^eco(_before|_after)?:' $(ECO)/eco.log
 eco: $(ECO)/final.def
 .PHONY: eco
@@ -480,7 +487,7 @@ test-check-reset-x:
 # Every level is built from its sources to GDS and judged by the sign-off
 # command, one level at a time, and the project's checks follow: release
 # 1.0's block and pair, then the ECO level and the pair of release 1.1, then
-# those of releases 1.2 and 1.3. A level joins by adding its name to SIGNOFF_LEVELS
+# those of releases 1.2 and 1.3, then the 1.5 GHz grade and its pair. A level joins by adding its name to SIGNOFF_LEVELS
 # and defining signoff-build-NAME, and SIGNOFF_CONFIG_NAME and
 # SIGNOFF_ARGS_NAME where its configuration is not signoff/NAME.toml alone.
 # The pattern rule is not phony, since make skips pattern search for phony
@@ -505,7 +512,8 @@ signoff:
 	  check-eco2-flat-timing check-eco2-pin-partners check-eco2-pair-grid-drop \
 	  eco3-checks check-eco3-flow test-eco3-start test-eco3-plan test-eco3-edits check-eco3-clock-pins \
 	  check-eco3-chains test-check-eco3-chains eco3-equiv test-eco3-equiv eco3-mask-layers test-eco3-mask-layers \
-	  check-eco3-flat-timing check-eco3-pin-partners check-eco3-pair-grid-drop
+	  check-eco3-flat-timing check-eco3-pin-partners check-eco3-pair-grid-drop \
+	  $(GRADE_SIGNOFF_CHECKS) $(GRADE_PAIR_CHECKS)
 .PHONY: signoff
 
 # ALL CHECKS
@@ -702,8 +710,8 @@ macro-power-views: $(MACRO_POWER_LIBS)
 CI_SIGNOFF := signoff run -j $(THREADS)
 CI_SERIAL := $(MAKE) -j1
 ci: macro-power-views
-	$(CI_SERIAL) eco1-src eco3-src
-	$(MAKE) -j 3 --output-sync=recurse ci-function ci-block ci-pair
+	$(CI_SERIAL) eco1-src eco3-src grade-src
+	$(MAKE) -j 4 --output-sync=recurse ci-function ci-block ci-pair ci-grade
 
 ci-function:
 	$(CI_SIGNOFF) signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
@@ -711,6 +719,7 @@ ci-function:
 	$(CI_SIGNOFF) signoff/$(ECO1).toml --only lock,design,bench --out build/signoff/ci_eco1_function
 	$(CI_SIGNOFF) signoff/$(ECO2).toml --only lock,design,bench --out build/signoff/ci_eco2_function
 	$(CI_SIGNOFF) signoff/$(ECO3).toml --only lock,design,bench --out build/signoff/ci_eco3_function
+	$(CI_SIGNOFF) signoff/$(GRADE).toml --only lock,design,bench --out build/signoff/ci_grade_function
 
 ci-block:
 	$(CI_SERIAL) flow
@@ -733,12 +742,20 @@ ci-ecos:
 	$(CI_SERIAL) eco3 test-eco3-start check-eco3-flow test-eco3-plan test-eco3-edits check-eco3-clock-pins \
 	  check-eco3-chains test-check-eco3-chains eco3-equiv
 	$(CI_SIGNOFF) signoff/$(ECO3).toml --early $(ECO3_ECO)/final.def --out build/signoff/ci_eco3_early
-	$(CI_SERIAL) views check-pin-partners test-check-pin-partners
+	$(CI_SERIAL) views check-pin-partners test-check-pin-partners test-check-grade-spectrum-margin
 
 ci-pair:
 	$(CI_SERIAL) pair-early pair-route check-pair-route test-check-pair-route check-pair-pin-partners \
 	  test-check-pair-pin-partners check-pair-grid-drop test-check-pair-grid-drop
-.PHONY: ci ci-function ci-block ci-ecos ci-pair
+
+# The grade is built through detailed routing and judged before routing by
+# the sign-off command's early run. Its spare check reads the routed layout.
+ci-grade:
+	$(CI_SERIAL) grade-route
+	$(CI_SIGNOFF) signoff/$(GRADE).toml --early $(GRADE_BUILD)/place/place.def --out build/signoff/ci_grade_early
+	$(CI_SERIAL) check-grade-spares test-check-grade-spares test-check-grade-pin-order \
+	  GRADE_SPARE_DEF=$(GRADE_BUILD)/route/final.def GRADE_SPARE_NETLIST=$(GRADE_BUILD)/route/final.v
+.PHONY: ci ci-function ci-block ci-ecos ci-pair ci-grade
 
 # The pair's router must end clean unless tb/pending lists its routing.
 # The last router run may be the hold repair's, so its log is read after the
@@ -1402,3 +1419,7 @@ test-eco3-mask-layers:
 	$(MASK_COMPARE) --base $(ECO3_GDS_BASE) --new $(ECO3_GDS_BASE) --top no_such_cell --output $(ECO3_MASK_CHECKS)/no_top.txt; test $$? -eq 2
 	rm $(ECO3_MASK_CHECKS)/moved.gds $(ECO3_MASK_CHECKS)/copy.gds
 .PHONY: eco3-mask-layers test-eco3-mask-layers
+include mk/grade.mk
+include mk/grade_checks.mk
+include mk/grade_pair.mk
+include mk/grade_spares.mk

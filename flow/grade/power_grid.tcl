@@ -1,0 +1,1 @@
+source flow/power_grid.tcl

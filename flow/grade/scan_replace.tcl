@@ -1,0 +1,1 @@
+source flow/scan_replace.tcl
