@@ -1162,6 +1162,25 @@ grade is built from. The grade's design description passes
 and the netlist simulations run the core at 3.75 times the 400 MHz fabric
 clock, against 3.375 at 1.35 GHz.
 
+**Readiness after a core reset.** The fabric learns that the core is ready
+(``STATUS.READY``, and the acceptance of staged commands) through the
+two-stage synchronizer after the core has taken its configuration. The bench
+releases ``core_rst_n`` and issues a staged command in the first fabric
+cycle after it, and expects ERROR. At 1.5 GHz the core leaves reset 1.5
+core cycles after its port, and when that falls up to 250 ps before a
+fabric edge (139 ps at 1.35 GHz) READY reaches the command's data phase and
+the command is accepted. The ``core_reset`` run at ``+period_ns=0.6666``
+showed it: with release 1.3's RTL a fabric phase sweep of 50 points gave 3
+accepted commands and seeds 1 to 60 gave 17, against none at 1.35 GHz. The
+grade therefore passes ``cfg_ready`` through four core registers
+(``cfg_ready_delay``) before it crosses, which is the shortest delay that
+refused the command in every phase and seed tried (one and three registers
+did not). The patch is ``grade/ready_after_core_reset.patch``. After a core
+reset the fabric now sees READY at the eighth fabric rising edge after the
+core leaves reset, one fabric cycle later than the 1.35 GHz block. Nothing
+on the core side moves, and READY still falls on the edge where a core
+reset begins.
+
 **Closing the period.** Each lever is judged from the path reports at
 placement or global route, and they are taken in this order:
 

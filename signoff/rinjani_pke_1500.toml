@@ -51,3 +51,11 @@ built = "$build/views/rinjani_pke_ff.lib"
 [[rebuilt]]
 committed = "views_1500/rinjani_pke_spares.csv"
 built = "$build/views/rinjani_pke_spares.csv"
+
+# CROSSINGS
+# The grade's core readiness crosses to the fabric after four core registers
+# (specification, "Release 1.4: the 1.5 GHz grade").
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.cfg_ready_delay"]
+reason = "core readiness, delayed by four core registers after the configuration is taken, a single bit into the two-stage synchronizer"
