@@ -97,13 +97,13 @@ estimate_parasitics -placement
 # The later stages pad any end whose hold slack is under the flow's margin,
 # and they do it at the D pin again. Each moved branch is therefore padded
 # until its paths keep the margin and 5 ps more at the fast corner.
-set target [expr {$hold_margin + 5.0}]
+set hold_target [expr {$hold_margin + 5.0}]
 set added 0
 foreach entry $pins {
     lassign $entry pin_name master location
     for {set round 0} {$round < 3} {incr round} {
         set path [lindex [find_timing_paths -through [get_pins $pin_name] -path_delay min -scenes fast] 0]
-        if {$path eq "" || [get_property $path slack] >= $target} break
+        if {$path eq "" || [get_property $path slack] >= $hold_target} break
         insert_buffer -buffer_cell $master -load_pins [get_pins $pin_name] -location $location \
             -buffer_name port_hold_$buffers -net_name port_hold_net_$buffers
         incr buffers
@@ -111,7 +111,7 @@ foreach entry $pins {
         estimate_parasitics -placement
     }
 }
-puts "port_hold: $added more buffers on the moved branches for $target ps of hold"
+puts "port_hold: $added more buffers on the moved branches for $hold_target ps of hold"
 detailed_placement
 check_placement
 estimate_parasitics -placement
