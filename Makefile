@@ -34,7 +34,7 @@ FORCE:
 
 # SYNTHESIS
 SYNTH := $(BUILD)/synth
-SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/platform.mk
+SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) $(SYNTH_EXTRA_INPUTS) tools/synth.tcl tools/tools.mk flow/platform.mk
 $(SYNTH)/inputs.sha: FORCE
 	$(call stamp,synth,$(SYNTH_INPUTS),$(TOP) $(RTL_PARAMETERS) $(RTL_DEFINES) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE),NONE)
 $(SYNTH)/synth.v: $(SYNTH)/inputs.sha

@@ -9,6 +9,7 @@ GRADE_SRC := $(GRADE_BUILD)/src
 GRADE_JSON := designs/$(GRADE).json
 GRADE_FUNC_SDC := constraints/$(GRADE)_func.sdc
 GRADE_SHIFT_SDC := constraints/$(GRADE)_shift.sdc
+GRADE_FLOW_SDC := constraints/$(GRADE)_flow.sdc
 
 # SOURCES
 # The grade's RTL copy takes ECO 1's patches, then ECO 3's, then the grade's
@@ -52,22 +53,26 @@ grade-trial-classes:
 # Placement and the clock tree have scripts of their own, which build the
 # spare cells in; routing and the ECO stage are the block's.
 GRADE_LEAK_PRICE ?= 0.15
-GRADE_FLOW_COMMON = $(subst $(FUNC_SDC),$(GRADE_FUNC_SDC),$(FLOW_COMMON)) flow/grade/setup.tcl \
+GRADE_FLOW_COMMON = $(subst $(FUNC_SDC),$(GRADE_FLOW_SDC) $(GRADE_FUNC_SDC),$(FLOW_COMMON)) flow/grade/setup.tcl \
   flow/grade/settings.tcl flow/grade/keep_spares.tcl
-GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GRADE_JSON) FUNC_SDC=$(GRADE_FUNC_SDC) \
+GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GRADE_JSON) FUNC_SDC=$(GRADE_FLOW_SDC) \
+  SYNTH_EXTRA_INPUTS=$(GRADE_FUNC_SDC) \
   SHIFT_SDC=$(GRADE_SHIFT_SDC) SYNTH_LEAK_PRICE=$(GRADE_LEAK_PRICE) FLOW_DIR=flow/grade \
   FLOW_COMMON='$(GRADE_FLOW_COMMON)' \
   PLACE_TCL=flow/grade/place.tcl PLACE_EXTRA_SCRIPTS='$(GRADE_PLACE_SCRIPTS)' \
   CTS_TCL=flow/grade/cts.tcl CTS_EXTRA_SCRIPTS='$(GRADE_CTS_SCRIPTS)' \
   GDS_DEF=$(GRADE_BUILD)/eco/final.def VIEW_DEF=$(GRADE_BUILD)/eco/final.def VIEW_SDC_PREFIX=constraints/$(GRADE)
 GRADE_PLACE_SCRIPTS := flow/grade/spares.tcl scripts/grade_spare_plan.py scripts/spare_rules.py scripts/spare_plan.py
-GRADE_CTS_SCRIPTS := flow/cts.tcl flow/grade/port_hold.tcl flow/grade/spare_clocks.tcl
+GRADE_CTS_SCRIPTS := flow/cts.tcl flow/grade/port_hold.tcl flow/grade/spare_clocks.tcl flow/grade/port_gates.tcl \
+  flow/grade/clock_buffer_straps.tcl
 grade-synth grade-floorplan grade-place grade-cts grade-route grade-eco: grade-%: grade-src
 	$(GRADE_MAKE) $*
 
-# The views and GDS read the final layout with the block's view scripts.
+# The views and GDS read the final layout with the block's view scripts and
+# the functional SDC without the stages' spectrum margin, as do the checks.
+GRADE_SIGNOFF_MAKE = $(GRADE_MAKE) FLOW_SDC=$(GRADE_FUNC_SDC) MODE_SDC_func=$(GRADE_FUNC_SDC) FLOW_DIR=flow
 grade-gds grade-views: grade-%: grade-eco
-	$(GRADE_MAKE) FLOW_DIR=flow $(subst grade-,,$@)
+	$(GRADE_SIGNOFF_MAKE) $(subst grade-,,$@)
 .PHONY: grade-synth grade-floorplan grade-place grade-cts grade-route grade-eco grade-gds grade-views
 grade-classes:
 	$(call path_classes,$(GRADE_BUILD)/place/place.def,$(GRADE_BUILD)/place/classes.rpt,0)
@@ -98,11 +103,11 @@ grade-handoff: grade-release-views grade-gds
 # against release 1.3's 61.85%.
 GRADE_CHECK_DIR := build/checks/$(GRADE)
 grade-checks: grade-src
-	$(GRADE_MAKE) -k check-floorplan check-clock-tree check-vt-mix check-utilization check-scan-shift check-reset-x \
+	$(GRADE_SIGNOFF_MAKE) -k check-floorplan check-clock-tree check-vt-mix check-utilization check-scan-shift check-reset-x \
 	  CHECK_LAYOUT=$(GRADE_BUILD)/eco CHECK_FLOORPLAN_DEF=$(GRADE_BUILD)/eco/final.def CHECKS=$(GRADE_CHECK_DIR) \
 	  UTILIZATION_MAX=1.0
 check-grade-flow: grade-src
-	$(GRADE_MAKE) check-flow CHECK_FLOW_DEF=$(GRADE_BUILD)/eco/final.def CHECK_FLOW_ROUTE_LOG=$(GRADE_BUILD)/eco/eco.log \
+	$(GRADE_SIGNOFF_MAKE) check-flow CHECK_FLOW_DEF=$(GRADE_BUILD)/eco/final.def CHECK_FLOW_ROUTE_LOG=$(GRADE_BUILD)/eco/eco.log \
 	  CHECK_FLOW_NAME=$(GRADE) CHECK_FLOW_OUT=$(GRADE_BUILD)/check_flow
 .PHONY: grade-checks check-grade-flow
 

@@ -26,10 +26,15 @@ macro_mw.fakeram_256x128 = 3.3
 macro_mw.fakeregfile_64x64 = 1.1
 
 # RELEASED VIEWS
-# The abstract is release 1.0's. The pin order keeps release 1.0's places
-# and carries the grade's budgets, so it has a copy of its own.
+# The abstract is release 1.0's, and views_1500/ holds a copy of it with the
+# grade's other views. The pin order keeps release 1.0's places and carries
+# the grade's budgets.
 [[rebuilt]]
 committed = "views/rinjani_pke.lef"
+built = "$build/views/rinjani_pke.lef"
+
+[[rebuilt]]
+committed = "views_1500/rinjani_pke.lef"
 built = "$build/views/rinjani_pke.lef"
 
 [[rebuilt]]
@@ -52,10 +57,10 @@ built = "$build/views/rinjani_pke_ff.lib"
 committed = "views_1500/rinjani_pke_spares.csv"
 built = "$build/views/rinjani_pke_spares.csv"
 
-# CROSSINGS
-# The grade's core readiness crosses to the fabric after four core registers
-# (specification, "Release 1.4: the 1.5 GHz grade").
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cdc.cfg_ready_delay"]
-reason = "core readiness, delayed by four core registers after the configuration is taken, a single bit into the two-stage synchronizer"
+[[rebuilt]]
+committed = "views_1500/rinjani_pke_func.sdc"
+built = "$build/views/rinjani_pke_func.sdc"
+
+[[rebuilt]]
+committed = "views_1500/rinjani_pke_shift.sdc"
+built = "$build/views/rinjani_pke_shift.sdc"

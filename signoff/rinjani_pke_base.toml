@@ -87,7 +87,7 @@ sources.VSS = [
 # words are held stable while a synchronized toggle announces them.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.access_acknowledge", "u_cdc.access_request", "u_cdc.cfg_ready", "u_cdc.config_acknowledge", "u_cdc.config_request", "u_cdc.event_toggle", "u_cdc.core_state", "u_cdc.fabric_state"]
+from = ["u_cdc.access_acknowledge", "u_cdc.access_request", "u_cdc.cfg_ready*", "u_cdc.config_acknowledge", "u_cdc.config_request", "u_cdc.event_toggle", "u_cdc.core_state", "u_cdc.fabric_state"]
 reason = "request, acknowledge and event toggles, and each domain's reset state and readiness, each a single bit into a two-stage synchronizer"
 
 [[crossing]]

@@ -9,6 +9,11 @@ source $::env(FLOW_DIR)/port_hold.tcl
 # permitted ungated core leaf.
 source $::env(FLOW_DIR)/spare_clocks.tcl
 
+# CLOCK DRIVERS
+source $::env(FLOW_DIR)/port_gates.tcl
+source $::env(FLOW_DIR)/clock_buffer_straps.tcl
+
 estimate_parasitics -placement
+report_port_registers cts_final
 report_stage cts
 save_stage cts
