@@ -701,8 +701,8 @@ macro-power-views: $(MACRO_POWER_LIBS)
 # guard, and is held to the flow, clock pin and chain checks, the edit
 # session's refusals and the proof against the twice-patched RTL. A miss
 # passes only where tb/pending lists it.
-# The function runs, the block with its ECOs, and the pair, which reads the
-# committed views, go side by side, and the block's timing items run beside
+# The function runs, the block with its ECOs, the pair, which reads the
+# committed views, and the 1.5 GHz grade go side by side, and the block's timing items run beside
 # its ECO stages. Every make inside them runs its targets in order (-j1),
 # since a later target reads what an earlier one builds, and only one make
 # at a time may touch the block's stage stamps. The sources of the ECO

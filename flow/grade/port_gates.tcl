@@ -46,10 +46,22 @@ dict for {name own_names} $drivers {
     set input [$inst findITerm CLK]
     if {$input eq "NULL"} { set input [$inst findITerm A] }
     set output [$inst getFirstOutput]
+    set tap [$input getNet]
     choose_tap $input $output [$block findNet core_clk] [expr {$others_mean - ($own - [pin_arrival $output])}]
     estimate_parasitics -placement
+    set after [mean_arrival $own_pins]
+
+    # The new tap's own load moves its arrival, so a tap that leaves the
+    # registers farther off is taken back.
+    if {abs($after - $others_mean) >= abs($own - $others_mean)} {
+        $input disconnect
+        $input connect $tap
+        estimate_parasitics -placement
+        puts [format "port_gates: %s kept, %.1f ps on another tap against %.1f ps" $name $after $own]
+        continue
+    }
     puts [format "port_gates: %s (%d port registers) from %.1f to %.1f ps, the others' mean %.1f ps" \
-        $name [llength $own_pins] $own [mean_arrival $own_pins] $others_mean]
+        $name [llength $own_pins] $own $after $others_mean]
     incr moved
 }
 puts "port_gates: $moved port register clock drivers moved"
