@@ -382,3 +382,89 @@ ahead of ``u_chain.desc_tail[2]``. The other chains are release 1.2's.
 
 The chip's test patterns for chain 10 must be generated again. Those for the
 other chains stand.
+
+Release 1.4: the 1.5 GHz grade
+------------------------------
+
+Release 1.4 is a second grade of the block, closed at 1.5 GHz (666.6 ps) at
+SS, 0.63 V, 100 C, for a faster line-rate product. Its function is release
+1.3's, and it takes the same eight slots as the 1.35 GHz block with no change
+to the chip's floorplan, grid or software. Release 1.3 stays the product of
+record. The grade's views are under ``views_1500/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.4
+   * - LEF
+     - release 1.0's byte for byte (a copy is in ``views_1500/``)
+   * - pin order
+     - ``views_1500/rinjani_pke.pins``: every pin's edge, offset, layer,
+       direction and clock as in release 1.0; the budget column gives the
+       grade's own figures
+   * - Liberty at SS, TT and FF
+     - ``views_1500/``, with the clock latency that the chip balances to
+   * - SDC per mode, spare list
+     - ``views_1500/``
+   * - GDS, netlists, SPEF
+     - ``make grade-handoff`` copies them into ``views_1500/`` from the
+       build; they are not kept in the repository
+   * - RTL model
+     - the twice-patched RTL with ``grade/ready_after_core_reset.patch``,
+       from ``make grade-src``
+
+**Slots and abutment.** The die, macro row, pins and M7 straps are release
+1.0's, so an instance of either grade fits every slot and abuts the same
+way. A row must not mix grades, because the chain budgets below assume the
+grade's clock on both sides of each abutment.
+
+**Clock.** ``core_clk`` runs at 666.6 ps. Budgets and uncertainties outside
+the block are as before. The block's insertion delay at SS is 316.9 ps
+(245.8 at TT, 206.2 at FF), its skew 30.0 ps, and the west and east port
+registers lie within 12.5 ps of each other (project clock tree check on the
+release layout).
+
+**Chain output budgets.** Chain and timestamp outputs are still held to
+260 ps inside the block, so the delay left outside them is
+666.6 - 22 - 260 = 384.6 ps, which the pin order prints as 385 on the 163
+outputs (``chain_out_valid``, ``chain_out_data``, ``chain_in_credit``,
+``ts_out``, ``ts_out_strobe``). Their inputs keep 260 ps outside. Spectrum
+ports keep 330 ps, and the block closes them with 37.0 ps of setup slack at
+SS to spare for the chip's port buffers and strip wires.
+
+**Reset retiming.** The reset keeps three retiming stages for a row of
+eight fed at its centre: one at the centre, one two block widths (695 um)
+out on each side and one at each instance's southwest corner, so no hop is
+longer than two block widths. On the grade's pair the longest hop, 701.6 um
+from the port register to the east end of the south strip, took 47.6 ps of
+clock-to-output and 293.5 ps of wire and repeaters at SS, with 260.2 ps of
+setup slack. The spine taps stood between 5.4 ps early and 8.1 ps late of
+the blocks' mean register arrival. The repeaters of the 1.35 GHz pair
+therefore serve at 1.5 GHz with a wide margin: the 530 ps that the plan
+took for two block widths came from the pair's first single reset net
+(263 ps a block width), and the retimed hops take 0.42 ps/um. The edges are those of the 1.35 GHz block: every
+instance sees the port's value three ``core_clk`` edges after the port, the
+core registers clear at edge k+4 for a reset first sampled low at edge k,
+and ``chain_in`` accepts its first word at the fifth edge after the port
+rises. The west word source, the timestamp source and the east consumer
+must take their reset from a third stage of their own and start on that
+fifth edge.
+
+**Readiness after a core reset.** The fabric sees ``STATUS.READY`` rise at
+the eighth ``fabric_clk`` edge after the core leaves reset, one edge later
+than in the 1.35 GHz block. Software that polls READY before a staged
+command sees no difference, and a command issued earlier answers ERROR.
+
+**Power.** 110.2 mW at TT from the bench's workload with the SRAMs at 8.9,
+3.3 and 1.1 mW each (release 1.3: 98.2 mW at 8, 3 and 1 mW), of which
+0.23 mW is leakage. SLVT is 9.5% of cells (release 1.3: 6.6%). The block's
+static drop is 0.85% of VDD when fed where the chip's M8 straps cross its M7
+pins, and the pair's grid keeps 0.72% with two grade blocks.
+
+**Spares.** The grade has release 1.2's 88 spare modules of 16 cells, none
+used, placed with its logic so that every core-clock register has a spare
+flop within 16.4 um (``views_1500/rinjani_pke_spares.csv``).
+
+**Test.** The grade has its own 16 scan chains, with the four new readiness
+registers on them. Test patterns must be generated for the grade's netlist.

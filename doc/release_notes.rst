@@ -1,6 +1,39 @@
 Rinjani-PKE release notes
 =========================
 
+Release 1.4
+-----------
+
+Release 1.4 is the 1.5 GHz grade: the release 1.3 function hardened again
+from RTL and closed at 666.6 ps at SS, 0.63 V, 100 C, on release 1.0's die,
+pins and LEF, for a faster line-rate product (24.0 Gpixel/s at 16 lanes).
+Release 1.3 stays the 1.35 GHz product of record, and its levels build
+unchanged. The grade is the level ``rinjani_pke_1500``, and two grade
+instances abutted are ``rinjani_pke_pair_1500``.
+
+What changed
+~~~~~~~~~~~~
+
+* Constraints: the core period is 666.6 ps, chain and timestamp outputs
+  have 384.6 ps outside, and crossings are bounded at 666.6 ps. The layout
+  stages close the spectrum ports against 30 ps more than their budget, so
+  that the block keeps 25 ps for the pair's south strip.
+* RTL: one patch, ``grade/ready_after_core_reset.patch``. The core's
+  readiness passes four core registers before it crosses to the fabric.
+  Without it a staged command issued in the first fabric cycle after a core
+  reset was accepted in some clock phases at the grade's 3.75 clock ratio,
+  and the bench's ``core_reset`` run failed. READY now rises one fabric
+  cycle later after a core reset than in the 1.35 GHz block.
+* Layout: spares are built in at placement (88 modules of 16 cells, every
+  core-clock register within 16.4 um of a spare flop), hold padding that
+  sat in series with the spectrum enable path stands on the input's own
+  branch, port register clock drivers are balanced on the tree, and every
+  clock buffer stands under a VDD strap on M5.
+* Views: ``views_1500/``. The pin order keeps release 1.0's places and
+  gives the grade's budgets (385 ps on the chain and timestamp outputs).
+* Benches: release 1.3's, unchanged, with every run at
+  ``+period_ns=0.6666``.
+
 Release 1.3
 -----------
 
