@@ -117,3 +117,11 @@ signoff-build-$(GRADE): grade-src grade-eco grade-gds grade-views $(GRADE_VIEWS)
 .PHONY: signoff-build-$(GRADE)
 GRADE_SIGNOFF_CHECKS = grade-checks check-grade-flow check-grade-spares test-check-grade-spares \
   check-grade-spectrum-margin test-check-grade-spectrum-margin check-grade-pin-order test-check-grade-pin-order
+
+# PICTURE
+grade-picture: $(GRADE_BUILD)/eco/final.def $(GRADE_VIEWS)/$(DESIGN)_spares.csv
+	mkdir -p $(PICTURES)
+	python3 scripts/layout_picture.py --level block --def $< --lef $(PICTURE_LEFS) $(MACRO_LEFS) \
+	  --mark-cells $$(awk -F, 'NR > 1 { print $$1 }' $(GRADE_VIEWS)/$(DESIGN)_spares.csv) \
+	  --mark-label 'spare cells' --mark-pixels 3 --png runs/grade_layout.png > $(PICTURES)/grade_layout.log
+.PHONY: grade-picture
