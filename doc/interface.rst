@@ -633,7 +633,12 @@ fabric sees the core come out of reset and resends every configuration
 register, and ``spec_ready`` rises once the core has them (``STATUS.READY``).
 A staged access waiting at the reset answers ERROR, and one that arrives
 while the core is in reset or not yet ready answers ERROR. Register reads and
-configuration writes answer OKAY throughout.
+configuration writes answer OKAY throughout. In the 1.5 GHz grade the
+fabric sees ``STATUS.READY`` four core cycles after the core has the
+configuration registers, at the eighth ``fabric_clk`` edge after the core
+leaves reset, so that a staged access in the first fabric cycles after a
+core reset answers ERROR at the grade's clock ratio as it does at 1.35 GHz;
+``spec_ready`` is not delayed.
 
 **Fabric reset alone.** The registers return to their reset values, and the
 fabric then sends them to the core as after any write, so that the
