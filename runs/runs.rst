@@ -388,3 +388,43 @@ after it. Area is standard cells by LEF, macros apart (26,089 um2).
      - 0 router, deck pass
      - not recorded
      - release_1_3
+   * - grade trial, release 1.3 RTL at 666.6 ps
+     - bafa1d7
+     - placement, then ECO stage
+     - +39.2 (placed), +14.5 (ECO)
+     - 0
+     - +11.9
+     - none
+     - 0 router
+     - not recorded
+     - grade_first_placement
+   * - grade run 1, spares at placement
+     - bafa1d7
+     - sign-off (bench and IR fail)
+     - +20.2 (ECO)
+     - 0
+     - +11.4
+     - none
+     - 0 router
+     - not recorded
+     - grade_closure
+   * - grade run 3, readiness patch, dense M5
+     - 36f26cf, a4816aa
+     - sign-off (LEF and crossing list fail)
+     - +14.8 (sign-off)
+     - 0
+     - +5.9 (FF)
+     - none
+     - 0 router, deck pass
+     - 11,937 (placed)
+     - grade_closure
+   * - grade run 6, released layout
+     - ae4f9f9
+     - sign-off, all but the record
+     - +21.5 (sign-off)
+     - 0
+     - +11.8 (FF)
+     - none
+     - 0 router, deck pass
+     - 12,106 (placed)
+     - grade_closure
