@@ -15,24 +15,17 @@ estimate_parasitics -placement
 # CLASSES
 # Each class is a pair of from and to lists: ports, registers by name, or
 # the SRAMs. An empty list leaves that end free.
-proc registers {patterns} {
+proc cell_pins {patterns filter} {
     set pins {}
     foreach pattern $patterns {
         foreach cell [get_cells -quiet $pattern] {
-            set pins [concat $pins [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]]
+            set pins [concat $pins [get_pins -quiet -of_objects $cell -filter $filter]]
         }
     }
     return $pins
 }
-proc data_pins {patterns} {
-    set pins {}
-    foreach pattern $patterns {
-        foreach cell [get_cells -quiet $pattern] {
-            set pins [concat $pins [get_pins -quiet -of_objects $cell -filter "direction == input"]]
-        }
-    }
-    return $pins
-}
+proc registers {patterns} { cell_pins $patterns "is_register_clock == 1" }
+proc data_pins {patterns} { cell_pins $patterns "direction == input" }
 set srams [get_cells -filter "ref_name =~ fake*" *]
 set spectrum_inputs [get_ports -filter "direction == input" {spec_* core_rst_n}]
 set chain_inputs [get_ports -filter "direction == input" {chain_* ts_*}]
