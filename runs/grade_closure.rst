@@ -243,6 +243,16 @@ but ``record``, which needs the recorded run) and the project's checks:
      - 38.3 um (847 beyond 20 um)
      - 16.4 um
 
-Not run on this layout: the project's flow check, whose stamps a
+Global routing after repair left no gcell edge short of tracks, though the
+router warned that 5% of the die asked for more than detailed routing can
+fill::
+
+    [WARNING GRT-9012] 5% of the die asks for more than detailed routing can fill,
+    up to 143% near (191.5, 66.1) um. With 4444 tracks over 115% and 0 gcell edges short of free tracks
+
+Detailed routing and the ECO stage's route both ended with no violation.
+The project's flow check passed once the stamps were made again.
+
+Not run on this layout at first: the project's flow check, whose stamps a
 four-thread check run had made stale in the development build; it runs in
 the release run.
