@@ -19,6 +19,26 @@ rinjani_pke,spectrum_rate_ratio,1
 rinjani_pke,synth_cells,56157
 rinjani_pke,timed_endpoints,67708
 rinjani_pke,wire_length_um,883039
+rinjani_pke_1500,bench_lanes,16
+rinjani_pke_1500,bench_workload_cycles,1024
+rinjani_pke_1500,bench_workload_end_ns,16215.8
+rinjani_pke_1500,bench_workload_spectra,64
+rinjani_pke_1500,bench_workload_start_ns,15533.4
+rinjani_pke_1500,cell_area_um2,12106.2
+rinjani_pke_1500,core_area_um2,29080.2
+rinjani_pke_1500,die_area_um2,60862.3
+rinjani_pke_1500,excepted_endpoints,2336
+rinjani_pke_1500,exceptions,10
+rinjani_pke_1500,hold_slack_ns,0.011833
+rinjani_pke_1500,max_delays_ns,0.6666
+rinjani_pke_1500,period_ns,0.6666
+rinjani_pke_1500,pixel_rate_gpixel_s,24.0024
+rinjani_pke_1500,power_mw,110.248
+rinjani_pke_1500,setup_slack_ns,0.021549
+rinjani_pke_1500,spectrum_rate_ratio,1
+rinjani_pke_1500,synth_cells,55960
+rinjani_pke_1500,timed_endpoints,67784
+rinjani_pke_1500,wire_length_um,909467
 rinjani_pke_eco1,bench_lanes,16
 rinjani_pke_eco1,bench_workload_cycles,1024
 rinjani_pke_eco1,bench_workload_end_ns,16296.4
@@ -147,3 +167,20 @@ rinjani_pke_pair-1.3,setup_slack_ns,0.007501
 rinjani_pke_pair-1.3,synth_cells,8
 rinjani_pke_pair-1.3,timed_endpoints,2270
 rinjani_pke_pair-1.3,wire_length_um,16201.5
+rinjani_pke_pair_1500,bench_lanes,16
+rinjani_pke_pair_1500,bench_workload_cycles,1024
+rinjani_pke_pair_1500,bench_workload_end_ns,20315.8
+rinjani_pke_pair_1500,bench_workload_spectra,128
+rinjani_pke_pair_1500,bench_workload_start_ns,19633.5
+rinjani_pke_pair_1500,cell_area_um2,90.3814
+rinjani_pke_pair_1500,core_area_um2,143206
+rinjani_pke_pair_1500,die_area_um2,143206
+rinjani_pke_pair_1500,excepted_endpoints,0
+rinjani_pke_pair_1500,exceptions,2
+rinjani_pke_pair_1500,hold_slack_ns,0.011253
+rinjani_pke_pair_1500,period_ns,0.6666
+rinjani_pke_pair_1500,power_mw,221.333
+rinjani_pke_pair_1500,setup_slack_ns,0.007823
+rinjani_pke_pair_1500,synth_cells,8
+rinjani_pke_pair_1500,timed_endpoints,2270
+rinjani_pke_pair_1500,wire_length_um,16213.4
