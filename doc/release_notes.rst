@@ -34,6 +34,44 @@ What changed
 * Benches: release 1.3's, unchanged, with every run at
   ``+period_ns=0.6666``.
 
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+From a fresh clone of commit db5e006 with ``build/`` empty, ``make signoff
+SIGNOFF_FLAGS=--record`` built releases 1.0 to 1.3 and the grade to GDS and
+ran the sign-off command on the ten levels (``runs/release_1_4.rst``).
+
+* ``rinjani_pke_1500``: SIGNOFF PASS, 29 checks, among them ``rebuilt``
+  (the LEF equal to release 1.0's and every committed view of
+  ``views_1500/``), ``goals`` (24.0 Gpixel/s, the die area) and ``bench``
+  and ``gatesim`` at 666.6 ps. Setup +21.5 ps at SS, hold +11.8 ps at FF.
+* ``rinjani_pke_pair_1500``: 27 checks pass, the static drop on VDD stays on
+  its 'tool:' row (SIGNOFF OPEN). Setup +7.8 ps at SS, hold +11.3 ps at FF.
+* Releases 1.0 to 1.3 and their pairs: as in release 1.3.
+
+The project's checks on the grade: the clock tree at three corners and both
+modes, the Vt share, utilization, floorplan and scan coverage, scan shift
+through all 16 chains, unknowns after reset on the grade's RTL, the flow
+check, the spare check with its must-fail case, the spectrum margin (37.0 ps
+at ``spec_first``) and the pin order comparison, each with its must-fail
+case, and on the grade pair flat timing, pin partners, router and grid drop.
+
+Release 1.4 is therefore **not signed off** as a whole, for the same reason
+as releases 1.0 to 1.3: the pair's VDD drop row.
+
+What is open and why
+~~~~~~~~~~~~~~~~~~~~
+
+* ``rinjani_pke_pair_1500:ir:drop/VDD``, the sign-off command's drop
+  analysis of a hardened block, as for the 1.35 GHz pairs.
+* Port register clock drivers are balanced on placement estimates; the
+  routed spread ranged from 12.5 to 26.4 ps over the closure runs.
+* The release 1.3 block has a narrower form of the readiness window that
+  the grade's patch closes (139 ps at 1.35 GHz); it is derived from traces
+  and was not seen to fail.
+* The grade's GDS, netlists and SPEF are made by ``make grade-handoff`` and
+  are not kept in the repository.
+
 Release 1.3
 -----------
 
