@@ -67,6 +67,50 @@ The grade pair meets setup by 7.8 ps at SS and hold by 11.3 ps at FF.
 Project checks on the grade
 ---------------------------
 
-CHECK_LINES
+The check list of ``make signoff`` ran again in the same clone and ended
+with one failure, ``check-eco1-flat-timing``, whose Liberty-side tables had
+been written empty while the disk was full (``model_ss.tsv holds no
+crossing``). With those six empty files removed it was run once more and
+passed (worst 0.6 ps at SS). Every other check passed, their must-fail cases
+failed as they must, and the grade's lines read::
 
-RELEASE_RUN
+    CLOCK TREE PASS (six corners and modes; at SS 316.9 ps insertion, 30.0 ps skew, 12.5 ps port spread)
+    PASS vt_mix: SLVT 7206 of 76189 cells, 9.5% (limit 28%)
+    PASS utilization: 55960 cells 10153 um2 and macros 26089 um2 over a core of 58623 um2: 61.82%
+    SCAN SHIFT PASS
+    RESET X PASS
+    FLOW CHECK PASSED
+    GRADE SPARE CHECK PASS
+    ECO CLOCK PINS PASS
+    SPECTRUM MARGIN PASS: worst 37.0 ps at spec_first, bar 25 ps, 0 of 201 ports below
+    PIN ORDER PASS: 658 pins compared, 163 budgets by rule
+    FLAT TIMING PASS (grade pair: 0.6 ps at SS, 0.4 ps at TT, 0.3 ps at FF)
+    PIN PARTNERS PASS
+    grade pair router violations: 0
+    PAIR GRID DROP: distributed load, 2 blocks of rinjani_pke at 110.2 mW; worst 0.72% (VSS) against 1.000%
+
+
+
+Release runs
+------------
+
+The recorded figures were committed (c42f337) and pulled into the same
+clone. The grade then ran with ``--release`` in 13.8 minutes::
+
+    PASS  rebuilt      9 of 9 items passed, 2 s
+    PASS  drc          3 of 3 items passed, 785 s
+    PASS  mutants      2 of 2 items passed, 818 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS rinjani_pke_1500: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The grade pair's release run reads the same open row, and a release run
+admits no open item::
+
+
+    FAIL  ir           1 of 2 items passed, 252 s
+    SIGNOFF FAIL rinjani_pke_pair_1500 (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, goals, faults
+
+It took 20.2 minutes. Its record item passed, which the recorded run leaves
+out, and every other item passed.
+
