@@ -268,6 +268,20 @@ the reset moved. While the other side is in reset, a receiver treats its
 toggles as idle and aligns its own to them. This keeps a reset of one domain
 from looking like a request or an acknowledge.
 
+A word announced by a toggle stays unchanged until the receiver has loaded
+it or has seen the sender's reset. The staged command, the staging words and
+the held configuration word change only when the fabric sends a new request,
+once the core has acknowledged the last one, and a fabric reset clears them
+only at its third edge. The core takes a request at the latest four core
+periods after the first edge of a fabric reset (one period of path to the
+reset state's synchronizer, one of its first stage resolving, and its two
+stages), which is 2.96 ns at 1.35 GHz and 2.67 ns at 1.5 GHz, before the
+third fabric edge at 5 ns. From then on it has seen the reset and loads
+nothing until the fabric sends again. The core's read word changes only
+when the core takes a command or finishes a read, and a core reset leaves it
+as it is, so a word announced before a core reset is still in place when the
+fabric loads it up to four fabric cycles later.
+
 Each crossing is bounded by ``set_max_delay`` of one core period (0.74 ns)
 with ``set_false_path -hold``.
 

@@ -94,16 +94,16 @@ reason = "request, acknowledge and event toggles, and each domain's reset state 
 scheme = "qualified"
 from = ["u_regs.access_write", "u_regs.access_target", "u_regs.access_address", "u_regs.mem_data"]
 to = ["u_cdc.mem_write", "u_cdc.mem_target", "u_cdc.mem_address", "u_cdc.mem_write_data"]
-reason = "the staged command and its data are held by the fabric until the core acknowledges; the core loads them on the synchronized request toggle"
+reason = "the staged command and its data are held by the fabric until the core acknowledges or has seen the fabric's reset, which clears them only at its third edge; the core loads them on the synchronized request toggle"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.mem_write_data"]
 to = ["u_regs.mem_data"]
-reason = "the read word is held by the core after its acknowledge toggle; the fabric loads it on the synchronized toggle"
+reason = "the read word is held by the core after its acknowledge toggle, and a core reset leaves it as it is; the fabric loads it on the synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.config_word"]
 to = ["u_cdc.cfg_floor", "u_cdc.cfg_fraction", "u_cdc.cfg_point_base", "u_cdc.cfg_start_threshold"]
-reason = "the configuration word is held by the fabric until the core acknowledges; the core loads it on the synchronized request toggle"
+reason = "the configuration word is held by the fabric until the core acknowledges or has seen the fabric's reset, which returns it to its reset value only at its third edge; the core loads it on the synchronized request toggle"
