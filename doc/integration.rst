@@ -452,7 +452,7 @@ must take their reset from a third stage of their own and start on that
 fifth edge.
 
 **Readiness after a core reset.** The fabric sees ``STATUS.READY`` rise at
-the eighth ``fabric_clk`` edge after the core leaves reset, one edge later
+the seventh ``fabric_clk`` edge after the core leaves reset, one edge later
 than in the 1.35 GHz block. Software that polls READY before a staged
 command sees no difference, and a command issued earlier answers ERROR.
 

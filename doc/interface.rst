@@ -382,7 +382,9 @@ Configuration in force
 A spectrum uses the ``START_THRESHOLD``, ``FLOOR``, ``FRACTION`` and
 ``POINT_BASE`` values that the core holds when its beat 0 is transferred, for
 all of its beats and its word. A register write reaches the core within 20
-``fabric_clk`` cycles; ``STATUS.CONFIG_PENDING`` reads 1 until it has.
+``fabric_clk`` cycles. ``STATUS.CONFIG_PENDING`` reads 1 from the write
+until the core has the value, and 0 within 20 ``fabric_clk`` cycles of the
+last write, or of the end of a reset.
 
 Line timestamp
 --------------
@@ -451,8 +453,8 @@ The table numbers the edges of a 32-cycle reset from its release, with edge
      - after edge 6
      - bits 15:0 of the strobe's timestamp
 
-``spec_ready`` rises once the core has the configuration again, at edges 16
-to 18 in simulation. With the strobe at edge 2, the first resumed spectrum
+``spec_ready`` rises once the core has the configuration again, at edges 15
+to 19 in simulation (16 to 20 in the 1.5 GHz grade). With the strobe at edge 2, the first resumed spectrum
 may start at edge 34 at the earliest, so it waits for the strobe's lead and
 not for ``spec_ready``.
 
@@ -462,17 +464,19 @@ Result chain
 A word is transferred on ``chain_in`` at an edge at which ``chain_in_valid``
 is high, from the second edge after ``core_rst_n`` rises. The sender must hold a credit for it. The
 block's input buffer has eight slots, and ``chain_in_credit`` pulses high for
-one cycle for each word that leaves it. The west neighbour therefore starts
-with eight credits after reset.
+one cycle for each word that leaves it. The pulse for a word comes at least
+three cycles after the word arrived and before the word leaves on
+``chain_out``. The west neighbour therefore starts with eight credits after
+reset.
 
 The block sends on ``chain_out`` only while it holds a credit. It starts with
 eight after reset, spends one for each word sent, and gains one for each cycle
 in which ``chain_out_credit`` is high. Words from the west go first: a local
 word is sent only in a cycle in which the input buffer holds no word ready to
 leave. Words from the west leave in the order they came, and so do local
-words. A word that meets an empty input buffer and a credit leaves on
-``chain_out`` three cycles after it arrived, and never later than four cycles
-while the east side holds credit.
+words. A word sampled on ``chain_in`` at edge ``k`` that meets an empty
+input buffer and a credit appears on ``chain_out`` after edge ``k+3``, or
+after edge ``k+4`` when a local word took that cycle.
 
 Every instance of a row must see ``core_rst_n`` rise on the same
 ``core_clk`` edge, so every link leaves reset in the same cycle with full
@@ -550,9 +554,13 @@ no wait state.
 Unused register bits read 0 and are not stored.
 
 ``STATUS`` bits 2:0 are set by events in the core and seen by the fabric
-within 16 ``fabric_clk`` cycles. ``FRAMING`` is set by a dropped or a cut
-spectrum, ``OVERFLOW`` and ``SATURATED`` by a word of this instance that
-leaves with bit 126 or 127 set. Words passed on from the west set neither. Writing 1 to a bit clears it from the next cycle, unless an event
+within 16 ``fabric_clk`` cycles. ``FRAMING`` is set by the transfer of a
+stray beat or of a beat 0 that cuts a spectrum, ``OVERFLOW`` and
+``SATURATED`` by a word of this instance that leaves with bit 126 or 127
+set. Words passed on from the west set neither. An event from the start of a
+fabric reset until four ``core_clk`` cycles after its end may be lost. Until
+the core's first reset after power-up, its unknown state may set ``STATUS``
+bits 2:0, so software clears ``STATUS`` once both resets have ended. Writing 1 to a bit clears it from the next cycle, unless an event
 sets it in the same cycle, which wins. ``irq`` is high one cycle after any
 ``STATUS`` bit 2:0 is set with its enable, and stays high until the bits or
 enables are cleared.
@@ -583,9 +591,12 @@ before the OKAY (``MEM_DATA4`` to ``MEM_DATA7`` read 0 after a coefficient
 read). ``MEM_COMMAND`` reads back the last value written to it.
 
 The command answers ERROR, without touching the memory, if the core is in
-reset or not yet ready when the write arrives. If the core is reset while
-the command waits, the command answers ERROR, and the memory word may or may
-not have been written.
+reset or not yet ready when the write arrives. If the core is reset while the
+command waits, the command answers ERROR, and the memory word may or may not
+have been written; if the core had already made the access, it may answer
+OKAY within four ``fabric_clk`` cycles of the reset's first edge, with a
+read's word loaded. A command that answers ERROR leaves ``MEM_DATA``
+unchanged.
 
 **Collisions.** The lanes read a calibration macro in one cycle of every four
 beats, and the mapper reads a coefficient macro once for each peak. A staged
@@ -633,12 +644,12 @@ fabric sees the core come out of reset and resends every configuration
 register, and ``spec_ready`` rises once the core has them (``STATUS.READY``).
 A staged access waiting at the reset answers ERROR, and one that arrives
 while the core is in reset or not yet ready answers ERROR. Register reads and
-configuration writes answer OKAY throughout. In the 1.5 GHz grade the
-fabric sees ``STATUS.READY`` four core cycles after the core has the
-configuration registers, at the eighth ``fabric_clk`` edge after the core
-leaves reset, so that a staged access in the first fabric cycles after a
-core reset answers ERROR at the grade's clock ratio as it does at 1.35 GHz;
-``spec_ready`` is not delayed.
+configuration writes answer OKAY throughout. The fabric sees
+``STATUS.READY`` at the sixth ``fabric_clk`` edge after the core leaves reset
+(the seventh in the 1.5 GHz grade). In the grade it follows four core cycles
+after the core has the configuration registers, so that a staged access in
+the first fabric cycles after a core reset answers ERROR at the grade's clock
+ratio as it does at 1.35 GHz; ``spec_ready`` is not delayed.
 
 **Fabric reset alone.** The registers return to their reset values, and the
 fabric then sends them to the core as after any write, so that the

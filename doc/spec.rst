@@ -506,6 +506,12 @@ are whole multiples of the row height and of every horizontal track pitch,
 and the west and east strip widths of the abutment grid, so every block pin
 stays on the pair's tracks.
 
+The pair has the block's ports. Spectrum, AHB-Lite, ``irq`` and scan ports
+are widened to two, bit or field i serving instance i, with instance 0 the
+west one. The chain and timestamp ports are instance 0's west pins and
+instance 1's east pins, and ``fabric_rst_n`` reaches both instances without
+retiming.
+
 **Reset retiming.** One reset net cannot reach a row of eight instances
 (about 2.8 mm) within a cycle. The pair's first single ``core_rst_n`` net
 missed setup at SS by 94.4 ps into instance 0 and 71.1 ps into instance 1.
@@ -1190,7 +1196,7 @@ grade therefore passes ``cfg_ready`` through four core registers
 (``cfg_ready_delay``) before it crosses, which is the shortest delay that
 refused the command in every phase and seed tried (one and three registers
 did not). The patch is ``grade/ready_after_core_reset.patch``. After a core
-reset the fabric now sees READY at the eighth fabric rising edge after the
+reset the fabric now sees READY at the seventh fabric rising edge after the
 core leaves reset, one fabric cycle later than the 1.35 GHz block. Nothing
 on the core side moves, and READY still falls on the edge where a core
 reset begins.
