@@ -618,3 +618,57 @@ for the reading.
      - the grade's ``[[rebuilt]]`` rows for its views and LEF; ``make
        check-grade-pin-order`` and its must-fail case ``make
        test-check-grade-pin-order``
+
+Release 1.5 (crossing words)
+----------------------------
+
+Two faults of the fabric/core crossing were seen in RTL simulation of the
+releases in the field, 1.3 and 1.4 (X1, X2). The fix and its tests were
+then read against the crossing rule, and the reading found that the bench
+alone could not show one of the faults (X3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - A staged read whose acknowledge has left the core when a core reset
+       begins answers OKAY, and the fabric loads ``MEM_DATA`` from the read
+       word that the reset has cleared. A reset 5 to 12 core cycles after
+       the core read the memory gives all zeros.
+     - high
+     - The read word has no reset and changes only when the core takes a
+       command or finishes a read.
+     - the ``core_reset`` run's staged read under a core reset from each
+       core cycle of the command, at four clock phases;
+       ``make check-crossing-hold`` and its must-fail case
+   * - X2
+     - A fabric reset one fabric cycle after a request toggle clears the
+       staged command, the staging words and the configuration word before
+       the core loads them. A staged write can then write a word that no
+       command named, and the core can take a mix of old and reset
+       configuration fields.
+     - high
+     - The fabric clears these words only at its reset's third edge, after
+       the core has loaded them or seen the reset.
+     - the ``fabric_reset`` run's staged and configuration writes under a
+       fabric reset from each fabric edge after the toggle, at three clock
+       phases; ``make check-crossing-hold`` and its must-fail case
+   * - X3
+     - The bench reads the ports alone. At zero delay a staged write whose
+       command the fabric reset clears becomes a read of target 0, address 0,
+       which no port shows, so on the unpatched RTL the ``fabric_reset``
+       sweep fails through its configuration writes only.
+     - medium
+     - A checker bound to the crossing unit in RTL runs fails when a word
+       that a toggle announces changed within one core period before the
+       edge that loads it, which also covers every path delay within the
+       crossings' bound.
+     - ``make check-crossing-hold`` on both grades, and ``make
+       test-check-crossing-hold``, which must name the changed word on the
+       unpatched RTL of both

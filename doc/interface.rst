@@ -622,7 +622,8 @@ clock. Both clocks run throughout a reset.
      - 32 ``core_clk`` cycles
      - every core register: the data path, the trackers, the result chain
        with its credits, the line timestamp, the core copy of the
-       configuration, the core side of every handshake with the fabric
+       configuration, the core side of every handshake with the fabric,
+       but not a read word that the fabric has yet to load
    * - ``fabric_rst_n``
      - 8 ``fabric_clk`` cycles
      - every fabric register: the registers to their reset values, the
@@ -655,5 +656,7 @@ ratio as it does at 1.35 GHz; ``spec_ready`` is not delayed.
 fabric then sends them to the core as after any write, so that the
 registers and the core copies agree again. The core goes on processing
 spectra, and the new values apply to spectra whose beat 0 is transferred
-after the core has them. The AHB slave is out of reset at the same edge as
-the bus master and answers the first transfer after the reset.
+after the core has them. A staged command under way when the fabric reset
+begins is carried out whole or not at all, and its word is written or left
+as it was. The AHB slave is out of reset at the same edge as the bus master
+and answers the first transfer after the reset.

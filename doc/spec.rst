@@ -352,7 +352,9 @@ Clocks, resets and modes
      - 5.0 ns
      - 75 ps / 8 ps
 
-Every register has a synchronous reset. Both reset ports are deasserted by
+Every register has a synchronous reset, except the core's read word and the
+reset samples that time the fabric's clearing of its crossing words
+(Crossings). Both reset ports are deasserted by
 the chip synchronously to their own clock, so each is timed as an input of
 its domain. ``fabric_rst_n`` is used directly, so the AHB slave answers the
 first transfer after the bus reset. ``core_rst_n`` is registered once beside
@@ -1214,3 +1216,99 @@ placement or global route, and they are taken in this order:
 The period is not relaxed. If three different, well-founded attempts leave
 the grade short of 1.5 GHz, the best period, the paths that limit it and
 the next step are listed as pending and given in the README.
+
+Release 1.5: crossing words held through a reset
+------------------------------------------------
+
+Release 1.5 mends two faults of the fabric/core crossing, which both
+releases in the field carry, the 1.35 GHz block of release 1.3 and the
+1.5 GHz grade of release 1.4. A reset of the sending side changed a word
+while the toggle that announced it was still on its way to the receiver:
+
+* The core cleared its read word (``mem_write_data``) on a core reset. A
+  staged read whose acknowledge had left before the reset then answered
+  OKAY with ``MEM_DATA`` all zero, for a reset that began about 5 to 12 core
+  cycles after the core read the memory.
+* A fabric reset cleared the staged command (``access_write``,
+  ``access_target``, ``access_address``), the staging words (``mem_data``)
+  and the held configuration word (``config_word``) at its first edge. With
+  the reset one fabric cycle after a request toggle, the core loaded them
+  after the reset had changed them, because it sees the toggle four core
+  periods after the toggle and the reset only two after the reset. A staged
+  write could then write a word that no command named, and a configuration
+  send could leave the core with a mix of old and reset fields.
+
+**RTL.** One patch, ``eco/crossing_reset/rtl.patch``, applied after the
+release's other patches in both grades:
+
+* ``pke_cdc``: ``mem_write_data`` has no reset and changes only when the
+  core takes a command or finishes a read. ``config_word`` takes its reset
+  value only at the third edge of a fabric reset.
+* ``pke_ahb_regs``: the staged command and ``mem_data`` take their reset
+  values only at the third edge of a fabric reset, and nothing else loads
+  them during the reset.
+* Each module holds the reset's last two samples (``reset_age``), two
+  fabric registers without a reset of their own.
+
+The fabric registers still reach their reset values within the 8-cycle
+minimum reset, so nothing that software sees changes. The third edge comes
+5 ns after the first, and the core has either loaded the words or seen the
+reset 4 core periods after it (2.96 ns at 1.35 GHz, 2.67 ns at 1.5 GHz,
+Crossings). The crossings keep their one-core-period bound without a hold
+check, which is now true of every word that a toggle announces.
+
+**Why a new layout.** The change moves the reset of 574 registers (256 of
+the read word, 256 of ``MEM_DATA``, 49 of the configuration word and 13 of
+the command) and adds four. The read word's reset is folded by synthesis
+into the gate at each register's D pin, so a metal-only edit would rewire
+256 D pins and the staging words' 256 more, far beyond the spare modules'
+1,408 cells. Both grades are therefore built again from RTL with the
+spares placed with the logic, as the 1.5 GHz grade of release 1.4 was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - what it is
+     - limits
+   * - ``rinjani_pke_eco4``
+     - the 1.35 GHz block, the product of record, release 1.3's function
+       with the crossing patch
+     - the block's own (740.7 ps)
+   * - ``rinjani_pke_1500_eco1``
+     - the 1.5 GHz grade, release 1.4's function with the crossing patch
+     - the grade's own (666.6 ps)
+   * - ``rinjani_pke_pair-1.5``, ``rinjani_pke_pair_1500-1.5``
+     - two instances of each abutted
+     - the pairs' own
+
+The 1.35 GHz block takes the grade's stage scripts with the block's
+functional and shift constraints, and its stages close the spectrum ports
+against 30 ps more than their budget (``constraints/rinjani_pke_eco4_flow.sdc``),
+so that it keeps the 25 ps that the pair's south strip takes, as the grade
+does. Each level keeps release 1.0's die, pins, pin order and LEF, so the
+chip places it in the same slots, and every mask layer changes.
+
+**Tests.** The bench gains two sweeps, in a patch beside the RTL's
+(``eco/crossing_reset/bench.patch``), which run inside the existing
+``core_reset`` and ``fabric_reset`` runs, since the sign-off bench takes
+twelve runs at most:
+
+* a staged read of a known word with a 32-cycle core reset from each core
+  edge of the command's life, at four clock phases, reading ``MEM_DATA``
+  right after each answer. OKAY must carry the word and ERROR must leave
+  ``MEM_DATA`` as it was, and the sweep must see both an ERROR and an OKAY
+  after the reset began;
+* a staged write and a ``POINT_BASE`` write with an 8-cycle fabric reset
+  from each fabric edge after the toggle, at three clock phases. The word
+  written must read back old or new, target 0, address 0 and four
+  neighbours must keep their words, and spectra sent throughout must each
+  show one whole configuration, old, written or reset, in that order.
+
+The bench reads the ports alone, so ``make check-crossing-hold`` runs both
+sweeps on each grade's RTL with a checker bound to ``pke_cdc`` that fails
+when a word that a toggle announces changed within one core period before
+the edge that loads it. With the words held that long, every path delay
+within the crossings' bound loads the same word. On the RTL without the
+crossing patch, the core reset sweep fails on the read word in both grades,
+and the fabric reset sweep on the staged command.
