@@ -475,21 +475,22 @@ check-reset-x:
 	$(call reset_x_check,$(RTL_FILES),$(XPROP)/rtl)
 
 # A copy of the RTL in which the word reservation count loses its reset.
+RESET_X_CASE_FILE = $(filter %/pke_spec_in.sv,$(RTL_FILES))
 test-check-reset-x:
-	rm -rf $(XPROP)/case && mkdir -p $(XPROP)/case/rtl
-	cp $(RTL_FILES) $(XPROP)/case/rtl/
-	sed -i -f tests/cases/check_reset_x/lost_reservation_reset.sed $(XPROP)/case/rtl/pke_spec_in.sv
-	! cmp -s rtl/pke_spec_in.sv $(XPROP)/case/rtl/pke_spec_in.sv
+	rm -rf $(XPROP)/case && mkdir -p $(XPROP)/case
+	cp --parents $(RTL_FILES) $(XPROP)/case/
+	sed -i -f tests/cases/check_reset_x/lost_reservation_reset.sed $(XPROP)/case/$(RESET_X_CASE_FILE)
+	! cmp -s $(RESET_X_CASE_FILE) $(XPROP)/case/$(RESET_X_CASE_FILE)
 	! { $(call reset_x_check,$(addprefix $(XPROP)/case/,$(RTL_FILES)),$(XPROP)/case/run); }
 .PHONY: check-reset-x test-check-reset-x
 
 # SIGN-OFF
 # Every level is built from its sources to GDS and judged by the sign-off
-# command, one level at a time, and the project's checks follow: release
-# 1.0's block and pair, then the ECO level and the pair of release 1.1, then
-# those of releases 1.2 and 1.3, then the 1.5 GHz grade and its pair. A level joins by adding its name to SIGNOFF_LEVELS
-# and defining signoff-build-NAME, and SIGNOFF_CONFIG_NAME and
-# SIGNOFF_ARGS_NAME where its configuration is not signoff/NAME.toml alone.
+# command, one level at a time, and the project's checks follow. A level joins
+# by adding its name to SIGNOFF_LEVELS and defining signoff-build-NAME, and
+# SIGNOFF_CONFIG_NAME and SIGNOFF_ARGS_NAME where its configuration is not
+# signoff/NAME.toml alone. The levels and checks of the current release are
+# set in mk/release_1_5.mk.
 # The pattern rule is not phony, since make skips pattern search for phony
 # targets.
 SIGNOFF_LEVELS := $(DESIGN)
@@ -501,19 +502,7 @@ signoff-level-%: signoff-build-%
 	signoff run $(or $(SIGNOFF_CONFIG_$*),signoff/$*.toml) $(SIGNOFF_ARGS_$*) $(SIGNOFF_FLAGS)
 
 signoff:
-	$(MAKE) -k $(addprefix signoff-level-,$(SIGNOFF_LEVELS)) check-floorplan test-check-floorplan checks \
-	  check-flow test-check-flow check-pin-partners test-check-pin-partners \
-	  check-flat-timing test-check-flat-timing check-pair-route test-check-pair-route \
-	  check-pair-pin-partners test-check-pair-pin-partners check-pair-grid-drop test-check-pair-grid-drop \
-	  eco1-checks check-eco1-flow check-eco1-clock-pins test-check-eco1-clock-pins eco1-equiv \
-	  check-eco1-flat-timing check-eco1-pin-partners check-eco1-pair-grid-drop \
-	  eco2-checks check-eco2-flow test-eco2-start check-spares test-check-spares check-eco2-clock-pins \
-	  test-check-eco2-clock-pins check-eco2-scan test-check-eco2-scan test-eco2-spare-list eco2-equiv \
-	  check-eco2-flat-timing check-eco2-pin-partners check-eco2-pair-grid-drop \
-	  eco3-checks check-eco3-flow test-eco3-start test-eco3-plan test-eco3-edits check-eco3-clock-pins \
-	  check-eco3-chains test-check-eco3-chains eco3-equiv test-eco3-equiv eco3-mask-layers test-eco3-mask-layers \
-	  check-eco3-flat-timing check-eco3-pin-partners check-eco3-pair-grid-drop \
-	  $(GRADE_SIGNOFF_CHECKS) $(GRADE_PAIR_CHECKS)
+	$(MAKE) -k $(addprefix signoff-level-,$(SIGNOFF_LEVELS)) $(SIGNOFF_CHECKS)
 .PHONY: signoff
 
 # ALL CHECKS
@@ -690,72 +679,49 @@ macro-power-views: $(MACRO_POWER_LIBS)
 .PHONY: macro-power-views
 
 # CI
-# The test command. The function checks run on the RTL; the block is built at
-# full size through detailed routing and held to the flow, floorplan and
-# timing checks; every level gets the early sign-off; the routed netlist is
-# proved equal to the RTL. ECO 1 is made on the routed block, held to its
-# flow and clock pin checks and proved equal to the patched RTL, and its
-# level's function checks run on the patched RTL. ECO 2 adds the spares to
-# ECO 1's layout behind its checksum guard, and is held to the flow, spare,
-# clock pin and scan checks. ECO 3 edits ECO 2's layout behind its own
-# guard, and is held to the flow, clock pin and chain checks, the edit
-# session's refusals and the proof against the twice-patched RTL. A miss
-# passes only where tb/pending lists it.
-# The function runs, the block with its ECOs, the pair, which reads the
-# committed views, and the 1.5 GHz grade go side by side, and the block's timing items run beside
-# its ECO stages. Every make inside them runs its targets in order (-j1),
-# since a later target reads what an earlier one builds, and only one make
-# at a time may touch the block's stage stamps. The sources of the ECO
-# levels are made first, because both sides read them.
+# The test command, on the levels of release 1.5. The function checks run on
+# the RTL of both grades and their pairs. The 1.35 GHz block and the 1.5 GHz
+# grade are each built through their last stage, judged before routing by the
+# sign-off command's early run, and held to the flow, spare, spectrum margin
+# and pin checks with their must-fail cases; the block's timing items run on
+# its final layout. The pair is routed from the committed views and held to
+# its routing, pin partner and grid drop checks. The four go side by side,
+# and every make inside them runs its targets in order (-j1), since a later
+# target reads what an earlier one builds. The sources are made first,
+# because several of them read them.
 CI_SIGNOFF := signoff run -j $(THREADS)
 CI_SERIAL := $(MAKE) -j1
 ci: macro-power-views
-	$(CI_SERIAL) eco1-src eco3-src grade-src
+	$(CI_SERIAL) eco4-src grade-src
 	$(MAKE) -j 4 --output-sync=recurse ci-function ci-block ci-pair ci-grade
 
 ci-function:
-	$(CI_SIGNOFF) signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
-	$(CI_SIGNOFF) signoff/$(PAIR).toml --only lock,design,bench --out build/signoff/ci_pair_function
-	$(CI_SIGNOFF) signoff/$(ECO1).toml --only lock,design,bench --out build/signoff/ci_eco1_function
-	$(CI_SIGNOFF) signoff/$(ECO2).toml --only lock,design,bench --out build/signoff/ci_eco2_function
-	$(CI_SIGNOFF) signoff/$(ECO3).toml --only lock,design,bench --out build/signoff/ci_eco3_function
-	$(CI_SIGNOFF) signoff/$(GRADE).toml --only lock,design,bench --out build/signoff/ci_grade_function
+	$(CI_SERIAL) check-crossing-hold test-check-crossing-hold
+	$(CI_SIGNOFF) signoff/$(ECO4).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	$(CI_SIGNOFF) signoff/$(PAIR).toml $(SIGNOFF_ARGS_$(PAIR)-1.5) --only lock,design,bench --out build/signoff/ci_pair_function
+	$(CI_SIGNOFF) signoff/$(GRADE_LEVEL).toml --only lock,design,bench --out build/signoff/ci_grade_function
+	$(CI_SIGNOFF) signoff/$(GRADE_PAIR).toml $(GRADE_PAIR_SIGNOFF_ARGS) --only lock,design,bench \
+	  --out build/signoff/ci_grade_pair_function
 
+# The spectrum margin check's must-fail case reads the block's views, so it
+# runs here.
 ci-block:
-	$(CI_SERIAL) flow
-	$(CI_SERIAL) check-flow check-floorplan test-check-floorplan
-	$(CI_SIGNOFF) signoff/$(DESIGN).toml --early $(PLACE)/place.def --out build/signoff/ci_early
-	mkdir -p build/signoff
-	$(CI_SIGNOFF) signoff/$(DESIGN).toml --only slack,electrical,sdc,constrained,exceptions --out build/signoff/ci_timing \
-	  > build/signoff/ci_timing.log 2>&1 & timing=$$!; \
-	  $(CI_SERIAL) ci-ecos; status=$$?; \
-	  wait $$timing; timing_status=$$?; cat build/signoff/ci_timing.log; \
-	  test $$status = 0 && test $$timing_status = 0
-
-ci-ecos:
-	$(CI_SERIAL) equiv
-	$(CI_SERIAL) eco1 check-eco1-flow test-eco1-change check-eco1-clock-pins test-check-eco1-clock-pins eco1-equiv
-	$(CI_SIGNOFF) signoff/$(ECO1).toml --early $(ECO1_ECO)/final.def --out build/signoff/ci_eco1_early
-	$(CI_SERIAL) eco2 test-eco2-start check-eco2-flow check-spares test-check-spares check-eco2-clock-pins \
-	  test-check-eco2-clock-pins check-eco2-scan test-check-eco2-scan test-eco2-spare-list
-	$(CI_SIGNOFF) signoff/$(ECO2).toml --early $(ECO2_ECO)/final.def --out build/signoff/ci_eco2_early
-	$(CI_SERIAL) eco3 test-eco3-start check-eco3-flow test-eco3-plan test-eco3-edits check-eco3-clock-pins \
-	  check-eco3-chains test-check-eco3-chains eco3-equiv
-	$(CI_SIGNOFF) signoff/$(ECO3).toml --early $(ECO3_ECO)/final.def --out build/signoff/ci_eco3_early
-	$(CI_SERIAL) views check-pin-partners test-check-pin-partners test-check-grade-spectrum-margin
+	$(CI_SERIAL) eco4-eco
+	$(CI_SIGNOFF) signoff/$(ECO4).toml --early $(ECO4_BUILD)/place/place.def --out build/signoff/ci_early
+	$(CI_SERIAL) check-eco4-flow test-check-eco4-flow check-eco4-spares test-check-eco4-spares eco4-views \
+	  check-eco4-spectrum-margin test-check-grade-spectrum-margin check-eco4-pin-partners test-check-pin-partners
+	$(CI_SIGNOFF) signoff/$(ECO4).toml --only slack,electrical,sdc,constrained,exceptions --out build/signoff/ci_timing
 
 ci-pair:
 	$(CI_SERIAL) pair-early pair-route check-pair-route test-check-pair-route check-pair-pin-partners \
 	  test-check-pair-pin-partners check-pair-grid-drop test-check-pair-grid-drop
 
-# The grade is built through detailed routing and judged before routing by
-# the sign-off command's early run. Its spare check reads the routed layout.
 ci-grade:
-	$(CI_SERIAL) grade-route
-	$(CI_SIGNOFF) signoff/$(GRADE).toml --early $(GRADE_BUILD)/place/place.def --out build/signoff/ci_grade_early
-	$(CI_SERIAL) check-grade-spares test-check-grade-spares test-check-grade-pin-order \
-	  GRADE_SPARE_DEF=$(GRADE_BUILD)/route/final.def GRADE_SPARE_NETLIST=$(GRADE_BUILD)/route/final.v
-.PHONY: ci ci-function ci-block ci-ecos ci-pair ci-grade
+	$(CI_SERIAL) grade-eco
+	$(CI_SIGNOFF) signoff/$(GRADE_LEVEL).toml --early $(GRADE_BUILD)/place/place.def --out build/signoff/ci_grade_early
+	$(CI_SERIAL) check-grade-flow check-grade-spares test-check-grade-spares grade-views check-grade-spectrum-margin \
+	  check-grade-pin-order test-check-grade-pin-order
+.PHONY: ci ci-function ci-block ci-pair ci-grade
 
 # The pair's router must end clean unless tb/pending lists its routing.
 # The last router run may be the hold repair's, so its log is read after the
@@ -1423,3 +1389,4 @@ include mk/grade.mk
 include mk/grade_checks.mk
 include mk/grade_pair.mk
 include mk/grade_spares.mk
+include mk/release_1_5.mk

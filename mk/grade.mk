@@ -1,26 +1,36 @@
-# RELEASE 1.4: THE 1.5 GHZ GRADE
-# The release 1.3 function built again from RTL at a core period of 666.6 ps,
-# on the same die, pins and abstract, in a build folder of its own. The
-# grade's stages are the block's rules run by a make of their own with the
-# grade's design description, constraints, settings and scripts.
+# THE 1.5 GHZ GRADE
+# The block's function built again from RTL at a core period of 666.6 ps, on
+# the same die, pins and abstract, in a build folder of its own. The grade's
+# stages are the block's rules run by a make of their own with the grade's
+# design description, constraints, settings and scripts, which place the
+# spare cells with the logic. The level built is release 1.5's grade; release
+# 1.4's (rinjani_pke_1500) lacks the crossing patches. The 1.35 GHz block of
+# release 1.5 is built by the same rules with its own level name, patches and
+# constraints (mk/release_1_5.mk).
 GRADE := rinjani_pke_1500
-GRADE_BUILD := build/flow/$(GRADE)
+GRADE_LEVEL ?= $(GRADE)_eco1
+GRADE_BUILD := build/flow/$(GRADE_LEVEL)
 GRADE_SRC := $(GRADE_BUILD)/src
-GRADE_JSON := designs/$(GRADE).json
-GRADE_FUNC_SDC := constraints/$(GRADE)_func.sdc
-GRADE_SHIFT_SDC := constraints/$(GRADE)_shift.sdc
-GRADE_FLOW_SDC := constraints/$(GRADE)_flow.sdc
+GRADE_JSON := designs/$(GRADE_LEVEL).json
+GRADE_FUNC_SDC ?= constraints/$(GRADE)_func.sdc
+GRADE_SHIFT_SDC ?= constraints/$(GRADE)_shift.sdc
+GRADE_FLOW_SDC ?= constraints/$(GRADE)_flow.sdc
+GRADE_VIEW_SDC_PREFIX ?= constraints/$(GRADE)
+GRADE_RELEASE_VIEWS ?= views_1500_1.5
 
 # SOURCES
-# The grade's RTL copy takes ECO 1's patches, then ECO 3's, then the grade's
-# own under grade/, which no release's rule matches.
-GRADE_PATCHES := $(sort $(wildcard grade/*.patch))
+# The RTL copy takes ECO 1's patches, then ECO 3's, then the grade's own under
+# grade/, which no release's rule matches, then the crossing patches of
+# release 1.5.
+GRADE_PATCHES ?= $(sort $(wildcard grade/*.patch))
+CROSSING_PATCHES := $(sort $(wildcard eco/crossing_reset/*.patch))
+GRADE_ALL_PATCHES = $(ECO1_PATCHES) $(ECO3_PATCHES) $(GRADE_PATCHES) $(CROSSING_PATCHES)
 $(GRADE_SRC)/inputs.sha: FORCE
-	$(call stamp,grade sources,$(RTL_FILES) $(sort $(wildcard tb/*)) $(ECO1_PATCHES) $(ECO3_PATCHES) $(GRADE_PATCHES),,NONE)
+	$(call stamp,$(GRADE_LEVEL) sources,$(RTL_FILES) $(sort $(wildcard tb/*)) $(GRADE_ALL_PATCHES),,NONE)
 $(GRADE_SRC)/applied: $(GRADE_SRC)/inputs.sha
 	rm -rf $(GRADE_SRC)/rtl $(GRADE_SRC)/tb
 	cp -r rtl tb $(GRADE_SRC)/
-	for patch in $(ECO1_PATCHES) $(ECO3_PATCHES) $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_SRC) < $$patch || exit 1; done
+	for patch in $(GRADE_ALL_PATCHES); do patch -s --no-backup-if-mismatch -p1 -d $(GRADE_SRC) < $$patch || exit 1; done
 	touch $@
 grade-src: $(GRADE_SRC)/applied
 .PHONY: grade-src
@@ -61,7 +71,7 @@ GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GRADE_JSON) FUNC_SDC=$(G
   FLOW_COMMON='$(GRADE_FLOW_COMMON)' \
   PLACE_TCL=flow/grade/place.tcl PLACE_EXTRA_SCRIPTS='$(GRADE_PLACE_SCRIPTS)' \
   CTS_TCL=flow/grade/cts.tcl CTS_EXTRA_SCRIPTS='$(GRADE_CTS_SCRIPTS)' \
-  GDS_DEF=$(GRADE_BUILD)/eco/final.def VIEW_DEF=$(GRADE_BUILD)/eco/final.def VIEW_SDC_PREFIX=constraints/$(GRADE)
+  GDS_DEF=$(GRADE_BUILD)/eco/final.def VIEW_DEF=$(GRADE_BUILD)/eco/final.def VIEW_SDC_PREFIX=$(GRADE_VIEW_SDC_PREFIX)
 GRADE_PLACE_SCRIPTS := flow/grade/spares.tcl scripts/grade_spare_plan.py scripts/spare_rules.py scripts/spare_plan.py
 GRADE_CTS_SCRIPTS := flow/cts.tcl flow/grade/port_hold.tcl flow/grade/spare_clocks.tcl flow/grade/port_gates.tcl \
   flow/grade/clock_buffer_straps.tcl
@@ -84,44 +94,50 @@ grade-classes:
 # The hand-off views are built from the ECO stage's layout with the grade's
 # SDC. The LEF must equal release 1.0's, and the pin order keeps release
 # 1.0's places with the grade's budgets. The views that the chip reads by
-# name are committed under views_1500/, and the GDS, netlists and SPEF are
+# name are committed under views_1500_1.5/, and the GDS, netlists and SPEF are
 # copied beside them by make grade-handoff.
 GRADE_VIEWS := $(GRADE_BUILD)/views
 GRADE_RELEASED_VIEWS := $(DESIGN).lef $(DESIGN).pins $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc) $(DESIGN)_spares.csv
 GRADE_HANDOFF_VIEWS := $(DESIGN).v $(DESIGN)_pg.v $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).spef)
+grade-spare-list: $(GRADE_VIEWS)/$(DESIGN)_spares.csv
+.PHONY: grade-spare-list
 grade-release-views: grade-views $(GRADE_VIEWS)/$(DESIGN)_spares.csv
-	mkdir -p views_1500
-	cp $(addprefix $(GRADE_VIEWS)/,$(GRADE_RELEASED_VIEWS)) views_1500/
+	mkdir -p $(GRADE_RELEASE_VIEWS)
+	cp $(addprefix $(GRADE_VIEWS)/,$(GRADE_RELEASED_VIEWS)) $(GRADE_RELEASE_VIEWS)/
 grade-handoff: grade-release-views grade-gds
-	cp $(addprefix $(GRADE_VIEWS)/,$(GRADE_HANDOFF_VIEWS)) $(GRADE_BUILD)/gds/$(DESIGN).gds views_1500/
+	cp $(addprefix $(GRADE_VIEWS)/,$(GRADE_HANDOFF_VIEWS)) $(GRADE_BUILD)/gds/$(DESIGN).gds $(GRADE_RELEASE_VIEWS)/
 .PHONY: grade-release-views grade-handoff
 
 # CHECKS
 # The block's own checks on the grade's final layout, with its RTL copy and
-# constraints. Utilization has no bound of its own here: it is reported
-# against release 1.3's 61.85%.
-GRADE_CHECK_DIR := build/checks/$(GRADE)
+# constraints.
+GRADE_CHECK_DIR := build/checks/$(GRADE_LEVEL)
+# Each check's must-fail case reads the same build.
 grade-checks: grade-src
-	$(GRADE_SIGNOFF_MAKE) -k check-floorplan check-clock-tree check-vt-mix check-utilization check-scan-shift check-reset-x \
-	  CHECK_LAYOUT=$(GRADE_BUILD)/eco CHECK_FLOORPLAN_DEF=$(GRADE_BUILD)/eco/final.def CHECKS=$(GRADE_CHECK_DIR) \
-	  UTILIZATION_MAX=1.0
+	$(GRADE_SIGNOFF_MAKE) -k check-floorplan test-check-floorplan check-clock-tree test-check-clock-tree \
+	  check-vt-mix test-check-vt-mix check-utilization test-check-utilization check-scan-shift test-check-scan-shift \
+	  check-reset-x test-check-reset-x \
+	  CHECK_LAYOUT=$(GRADE_BUILD)/eco CHECK_FLOORPLAN_DEF=$(GRADE_BUILD)/eco/final.def CHECKS=$(GRADE_CHECK_DIR)
 check-grade-flow: grade-src
 	$(GRADE_SIGNOFF_MAKE) check-flow CHECK_FLOW_DEF=$(GRADE_BUILD)/eco/final.def CHECK_FLOW_ROUTE_LOG=$(GRADE_BUILD)/eco/eco.log \
-	  CHECK_FLOW_NAME=$(GRADE) CHECK_FLOW_OUT=$(GRADE_BUILD)/check_flow
-.PHONY: grade-checks check-grade-flow
+	  CHECK_FLOW_NAME=$(GRADE_LEVEL) CHECK_FLOW_OUT=$(GRADE_BUILD)/check_flow
+test-check-grade-flow: grade-src
+	$(GRADE_SIGNOFF_MAKE) test-check-flow
+.PHONY: grade-checks check-grade-flow test-check-grade-flow
 
 # SIGN-OFF
-SIGNOFF_LEVELS += $(GRADE)
-signoff-build-$(GRADE): grade-src grade-eco grade-gds grade-views $(GRADE_VIEWS)/$(DESIGN)_spares.csv macro-power-views
-.PHONY: signoff-build-$(GRADE)
-GRADE_SIGNOFF_CHECKS = grade-checks check-grade-flow check-grade-spares test-check-grade-spares \
+SIGNOFF_LEVELS += $(GRADE_LEVEL)
+signoff-build-$(GRADE_LEVEL): grade-src grade-eco grade-gds grade-views $(GRADE_VIEWS)/$(DESIGN)_spares.csv macro-power-views
+.PHONY: signoff-build-$(GRADE_LEVEL)
+GRADE_SIGNOFF_CHECKS = grade-checks check-grade-flow test-check-grade-flow check-grade-spares test-check-grade-spares \
   check-grade-spectrum-margin test-check-grade-spectrum-margin check-grade-pin-order test-check-grade-pin-order
 
 # PICTURE
+GRADE_PICTURE ?= runs/grade_1_5_layout.png
 grade-picture: $(GRADE_BUILD)/eco/final.def $(GRADE_VIEWS)/$(DESIGN)_spares.csv
 	mkdir -p $(PICTURES)
 	python3 scripts/layout_picture.py --level block --def $< --lef $(PICTURE_LEFS) $(MACRO_LEFS) \
 	  --mark-cells $$(awk -F, 'NR > 1 { print $$1 }' $(GRADE_VIEWS)/$(DESIGN)_spares.csv) \
-	  --mark-label 'spare cells' --mark-pixels 3 --png runs/grade_layout.png > $(PICTURES)/grade_layout.log
+	  --mark-label 'spare cells' --mark-pixels 3 --png $(GRADE_PICTURE) > $(PICTURES)/$(GRADE_LEVEL)_layout.log
 .PHONY: grade-picture

@@ -1,5 +1,5 @@
 # GRADE CHECKS
-GRADE_CHECKS ?= build/checks/grade
+GRADE_CHECKS ?= build/checks/$(GRADE_LEVEL)
 
 # SPECTRUM MARGIN
 # The pair's south strip takes 21 to 36 ps between its spectrum ports and the
@@ -23,10 +23,10 @@ check-grade-spectrum-margin:
 	@rm -f $(GRADE_CHECKS)/spectrum_margin.rpt
 	@$(call spectrum_margin_check,$(SPECTRUM_MARGIN_DEF),$(SPECTRUM_MARGIN_SPEF),$(SPECTRUM_MARGIN_SDC),$(GRADE_CHECKS)/spectrum_margin.rpt)
 
-# Release 1.0's routed block, closed at 1.35 GHz, timed at the grade's clock.
-# Its spectrum paths keep less than 25 ps at 666.6 ps.
-SPECTRUM_MARGIN_CASE_DEF := $(ROUTE)/final.def
-SPECTRUM_MARGIN_CASE_SPEF := $(VIEWS)/$(DESIGN)_ss.spef
+# The 1.35 GHz block of release 1.5, timed at the grade's clock. Its spectrum
+# paths keep less than 25 ps at 666.6 ps.
+SPECTRUM_MARGIN_CASE_DEF = $(ECO4_BUILD)/eco/final.def
+SPECTRUM_MARGIN_CASE_SPEF = $(ECO4_VIEWS)/$(DESIGN)_ss.spef
 test-check-grade-spectrum-margin:
 	@mkdir -p $(GRADE_CHECKS)
 	@rm -f $(GRADE_CHECKS)/spectrum_margin_case.rpt

@@ -1,4 +1,4 @@
-# RELEASE 1.4: THE GRADE PAIR
+# THE GRADE PAIR
 # Two instances of the 1.5 GHz grade abutted, built with the pair's scripts
 # and settings, and the grade's constraints and block views.
 GRADE_PAIR := rinjani_pke_pair_1500
@@ -6,16 +6,22 @@ GRADE_PAIR_BUILD := build/flow/$(GRADE_PAIR)
 GRADE_PAIR_FUNC_SDC := constraints/$(GRADE_PAIR)_func.sdc
 
 # BLOCK VIEWS
-# The grade's Liberty, GDS, routed views and sign-off report. Release 1.3's
-# block has the same LEF and pins at the 1.35 GHz timing, so the layout can
-# be brought up on it with GRADE_PAIR_BLOCK=1.3 before the grade's views exist.
-GRADE_PAIR_BLOCK ?= 1.4
+# The grade's Liberty, GDS, routed views and sign-off report, of release 1.5
+# unless GRADE_PAIR_BLOCK names another. Release 1.3's block has the same LEF
+# and pins at the 1.35 GHz timing, so the layout can be brought up on it with
+# GRADE_PAIR_BLOCK=1.3 before the grade's views exist.
+GRADE_PAIR_BLOCK ?= 1.5
+GRADE_PAIR_LIBS_1.5 := $(GRADE_RELEASE_VIEWS)
+GRADE_PAIR_BLOCK_BUILD_1.5 := $(GRADE_BUILD)
+GRADE_PAIR_BLOCK_REPORT_1.5 := build/signoff/$(GRADE_LEVEL)/report.json
 GRADE_PAIR_LIBS_1.4 := views_1500
 GRADE_PAIR_BLOCK_BUILD_1.4 := build/flow/$(GRADE)
 GRADE_PAIR_BLOCK_REPORT_1.4 := build/signoff/$(GRADE)/report.json
+GRADE_PAIR_SIGNOFF_ARGS_1.4 := -D release=1.4 -D design=designs/$(GRADE_PAIR).json
 GRADE_PAIR_LIBS_1.3 := views_1.3
 GRADE_PAIR_BLOCK_BUILD_1.3 := $(ECO3_BUILD)
 GRADE_PAIR_BLOCK_REPORT_1.3 := build/signoff/$(ECO3)/report.json
+GRADE_PAIR_SIGNOFF_ARGS_1.3 := -D release=1.3 -D design=designs/$(GRADE_PAIR).json
 GRADE_PAIR_LIBS := $(GRADE_PAIR_LIBS_$(GRADE_PAIR_BLOCK))
 GRADE_PAIR_BLOCK_BUILD := $(GRADE_PAIR_BLOCK_BUILD_$(GRADE_PAIR_BLOCK))
 GRADE_PAIR_BLOCK_SLOW_LIB := $(GRADE_PAIR_LIBS)/$(DESIGN)_ss.lib
@@ -23,7 +29,7 @@ GRADE_PAIR_BLOCK_FAST_LIB := $(GRADE_PAIR_LIBS)/$(DESIGN)_ff.lib
 GRADE_PAIR_BLOCK_GDS := $(GRADE_PAIR_BLOCK_BUILD)/gds/$(DESIGN).gds
 GRADE_PAIR_BLOCK_VIEWS := $(GRADE_PAIR_BLOCK_BUILD)/views
 GRADE_PAIR_SIGNOFF_ARGS := -D block_views=$(GRADE_PAIR_LIBS) -D block_build=$(GRADE_PAIR_BLOCK_BUILD) \
-  -D block_report=$(GRADE_PAIR_BLOCK_REPORT_$(GRADE_PAIR_BLOCK))
+  -D block_report=$(GRADE_PAIR_BLOCK_REPORT_$(GRADE_PAIR_BLOCK)) $(GRADE_PAIR_SIGNOFF_ARGS_$(GRADE_PAIR_BLOCK))
 
 # Every stage depends on this stamp, so that a change of block views rebuilds
 # the pair even where the new files are older than its layout.

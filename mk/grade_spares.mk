@@ -6,7 +6,7 @@ GRADE_SPARE_MODULES := 88
 GRADE_SPARE_REACH := 20
 GRADE_SPARE_DEF ?= $(GRADE_BUILD)/eco/final.def
 GRADE_SPARE_NETLIST ?= $(GRADE_BUILD)/eco/final.v
-GRADE_SPARE_CHECKS := build/checks/$(GRADE)/spares
+GRADE_SPARE_CHECKS := build/checks/$(GRADE_LEVEL)/spares
 GRADE_SPARE_CHECK = python3 scripts/check_grade_spares.py --netlist $(GRADE_SPARE_NETLIST) --lef $(LEFS) \
   --settings flow/settings.tcl --modules $(GRADE_SPARE_MODULES) --reach $(GRADE_SPARE_REACH)
 

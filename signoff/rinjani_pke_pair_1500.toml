@@ -1,6 +1,6 @@
 include = "signoff/rinjani_pke_pair_1500.limits.toml"
-name = "rinjani_pke_pair_1500"
-design = "designs/rinjani_pke_pair_1500.json"
+name = "rinjani_pke_pair_1500-$release"
+design = "$design"
 
 # The specification plans each instance at about 80,000 cells, and the pair
 # holds two.
@@ -8,13 +8,15 @@ cells = 160000
 
 # GRADE BLOCK
 # The 1.5 GHz block keeps release 1.0's LEF byte for byte, so the abstract is
-# the committed one. Its Liberty, GDS and sign-off report are the grade's own.
-# A layout made against other views of the same abstract is judged with
-# -D block_views, -D block_build and -D block_report.
+# the committed one. Its Liberty, GDS and sign-off report are the grade's own,
+# release 1.5's unless -D release, -D design, -D block_views, -D block_build
+# and -D block_report name another.
 [vars]
-block_views = "views_1500"
-block_build = "build/flow/rinjani_pke_1500"
-block_report = "build/signoff/rinjani_pke_1500/report.json"
+release = "1.5"
+design = "designs/rinjani_pke_pair_1500_eco1.json"
+block_views = "views_1500_1.5"
+block_build = "build/flow/rinjani_pke_1500_eco1"
+block_report = "build/signoff/rinjani_pke_1500_eco1/report.json"
 pair_build = "build/flow/rinjani_pke_pair_1500"
 
 [files]
