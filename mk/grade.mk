@@ -70,10 +70,10 @@ GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GRADE_JSON) FUNC_SDC=$(G
   SHIFT_SDC=$(GRADE_SHIFT_SDC) SYNTH_LEAK_PRICE=$(GRADE_LEAK_PRICE) FLOW_DIR=flow/grade \
   FLOW_COMMON='$(GRADE_FLOW_COMMON)' \
   PLACE_TCL=flow/grade/place.tcl PLACE_EXTRA_SCRIPTS='$(GRADE_PLACE_SCRIPTS)' \
-  CTS_TCL=flow/grade/cts.tcl CTS_EXTRA_SCRIPTS='$(GRADE_CTS_SCRIPTS)' \
+  CTS_TCL=flow/cts_row_ends.tcl CTS_EXTRA_SCRIPTS='$(GRADE_CTS_SCRIPTS)' \
   GDS_DEF=$(GRADE_BUILD)/eco/final.def VIEW_DEF=$(GRADE_BUILD)/eco/final.def VIEW_SDC_PREFIX=$(GRADE_VIEW_SDC_PREFIX)
 GRADE_PLACE_SCRIPTS := flow/grade/spares.tcl scripts/grade_spare_plan.py scripts/spare_rules.py scripts/spare_plan.py
-GRADE_CTS_SCRIPTS := flow/cts.tcl flow/grade/port_hold.tcl flow/grade/spare_clocks.tcl flow/grade/port_gates.tcl \
+GRADE_CTS_SCRIPTS := flow/grade/cts.tcl flow/cts.tcl flow/grade/port_hold.tcl flow/grade/spare_clocks.tcl flow/grade/port_gates.tcl \
   flow/grade/clock_buffer_straps.tcl
 grade-synth grade-floorplan grade-place grade-cts grade-route grade-eco: grade-%: grade-src
 	$(GRADE_MAKE) $*
