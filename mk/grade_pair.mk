@@ -150,9 +150,10 @@ test-check-grade-pair-route:
 .PHONY: check-grade-pair-route test-check-grade-pair-route
 
 # GRID DROP
-# The grade block's power is the figure of its sign-off run. The grid is the
-# pair's, so its share of the drop is the same 1.0%.
-GRADE_PAIR_BLOCK_MW ?= 110.2
+# The grade block's power is the figure of its sign-off run, read when the
+# check runs. The grid is the pair's, so its share of the drop is the same
+# 1.0%.
+GRADE_PAIR_BLOCK_MW = $(call signoff_power_mw,$(GRADE_PAIR_BLOCK_REPORT_$(GRADE_PAIR_BLOCK)))
 GRADE_PAIR_IR_PERCENT := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/$(GRADE_PAIR).limits.toml)
 GRADE_PAIR_GRID_DROP := $(GRADE_PAIR_BUILD)/grid_drop
 check-grade-pair-grid-drop: $(GRADE_PAIR_ROUTE)/final.def

@@ -43,8 +43,11 @@ SIGNOFF_ARGS_$(PAIR)-1.5 := -D release=1.5 -D design=designs/$(PAIR)_eco4.json -
 signoff-build-$(PAIR)-1.5: eco4-src eco4-gds eco4-pair-gds
 .PHONY: signoff-build-$(PAIR)-1.5
 
-# The pair's checks with the block's views and power.
-ECO4_BLOCK_MW ?= 98.2
+# The pair's checks with the block's views and power. The power is the
+# figure of the block's own sign-off run, read when the check runs, so the
+# check fails if that run has not been made.
+signoff_power_mw = $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(1))
+ECO4_BLOCK_MW = $(call signoff_power_mw,build/signoff/$(ECO4)/report.json)
 check-eco4-flat-timing:
 	$(MAKE) check-flat-timing FLAT_VIEWS=$(ECO4_VIEWS) FLAT=$(ECO4_PAIR_BUILD)/flat
 check-eco4-pin-partners:
