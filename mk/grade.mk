@@ -70,10 +70,11 @@ GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GRADE_JSON) FUNC_SDC=$(G
   SHIFT_SDC=$(GRADE_SHIFT_SDC) SYNTH_LEAK_PRICE=$(GRADE_LEAK_PRICE) FLOW_DIR=flow/grade \
   FLOW_COMMON='$(GRADE_FLOW_COMMON)' \
   PLACE_TCL=flow/grade/place.tcl PLACE_EXTRA_SCRIPTS='$(GRADE_PLACE_SCRIPTS)' \
-  CTS_TCL=flow/cts_row_ends.tcl CTS_EXTRA_SCRIPTS='$(GRADE_CTS_SCRIPTS)' \
+  CTS_TCL=flow/cts_repairs.tcl CTS_EXTRA_SCRIPTS='$(GRADE_CTS_SCRIPTS)' \
+  ECO_TCL=flow/eco_port_clocks.tcl ECO_EXTRA_SCRIPTS=flow/eco.tcl \
   GDS_DEF=$(GRADE_BUILD)/eco/final.def VIEW_DEF=$(GRADE_BUILD)/eco/final.def VIEW_SDC_PREFIX=$(GRADE_VIEW_SDC_PREFIX)
 GRADE_PLACE_SCRIPTS := flow/grade/spares.tcl scripts/grade_spare_plan.py scripts/spare_rules.py scripts/spare_plan.py
-GRADE_CTS_SCRIPTS := flow/grade/cts.tcl flow/cts.tcl flow/grade/port_hold.tcl flow/grade/spare_clocks.tcl flow/grade/port_gates.tcl \
+GRADE_CTS_SCRIPTS := flow/grade/cts.tcl scripts/check_grade_spares.py scripts/check_spares.py scripts/spare_rules.py flow/cts.tcl flow/grade/port_hold.tcl flow/grade/spare_clocks.tcl flow/grade/port_gates.tcl \
   flow/grade/clock_buffer_straps.tcl
 grade-synth grade-floorplan grade-place grade-cts grade-route grade-eco: grade-%: grade-src
 	$(GRADE_MAKE) $*
