@@ -6,6 +6,7 @@ SIGNOFF_SDC_DIR := /opt/signoff
 
 include flow/platform.mk
 include tools/tools.mk
+include tools/bench.mk
 
 # DESIGN
 json = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json,sys; d=json.load(open("$(DESIGN_JSON)")); v=d.get("$(1)") or []; print(" ".join(v) if isinstance(v,list) else v)'))
