@@ -1289,6 +1289,20 @@ so that it keeps the 25 ps that the pair's south strip takes, as the grade
 does. Each level keeps release 1.0's die, pins, pin order and LEF, so the
 chip places it in the same slots, and every mask layer changes.
 
+**Closure.** Three repairs went into the stages of both levels
+(``runs/release_1_5_closure.rst``):
+
+* a clock buffer whose nearest VDD strap lies under a macro's halo goes to
+  the nearest strap within its row, because two SRAM clock buffers left at
+  a row end drew 1.32% of static drop on VSS (``flow/cts_repairs.tcl``);
+* at the end of the clock tree stage the spare check runs at 18.5 um, and
+  the modules that it names are shifted towards a register beyond that
+  reach or two rows clear of a port register row, until it passes;
+* the ECO stage moves a port register that stands alone on its driver and
+  more than 6 ps off the routed mean of the port registers to the ungated
+  core leaf within 25 um whose sinks are nearest that mean, and routes the
+  two nets again (``flow/eco_port_clocks.tcl``).
+
 **Tests.** The bench gains two sweeps, in a patch beside the RTL's
 (``eco/crossing_reset/bench.patch``), which run inside the existing
 ``core_reset`` and ``fabric_reset`` runs, since the sign-off bench takes
