@@ -32,17 +32,21 @@ foreach name [dict keys $port_clocks] { set total [expr {$total + [arrival $name
 set port_mean [expr {$total / [dict size $port_clocks]}]
 
 # Ungated core leaves, with the mean routed arrival of their register sinks.
+# A leaf that clocks a spare flop is left out, since a spare flop must not
+# share its leaf with a port register.
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf_leaf_*_core_clk [$inst getName]]} continue
     set net [[$inst getFirstOutput] getNet]
+    set spare 0
     set sinks [lmap iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
+        if {[string match spare_* [[$iterm getInst] getName]]} { set spare 1 }
         set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         if {![get_property [get_pins $name] is_register_clock]} continue
         set name
     }]
-    if {![llength $sinks]} continue
+    if {$spare || ![llength $sinks]} continue
     set total 0.0
     foreach name $sinks { set total [expr {$total + [arrival $name]}] }
     lappend leaves [list $inst $net [expr {$total / [llength $sinks]}]]

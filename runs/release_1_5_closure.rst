@@ -76,9 +76,12 @@ hangs alone on the core leaf ``clkbuf_leaf_281_core_clk`` and came 17.6 ps
 after the mean once routed, which the tree stage's balance on placement
 estimates did not see. Run 4's ECO stage moves a port register that is alone on its driver and more than
 6 ps off the routed mean to the ungated core leaf within 25 um whose sinks
-are nearest that mean, and routes the two nets again. It moved
-``ts_west_strobe`` on the grade and ``chain_out_valid`` (6.2 ps off) on the
-block.
+are nearest that mean, and routes the two nets again. A leaf that clocks a
+spare flop is left out: in a first version the block's ``chain_out_valid``
+(6.2 ps off) took the leaf of spare modules 69 and 73, and the spare check
+in CI refused their flops on a leaf with a port register. It moved
+``ts_west_strobe`` on the grade, and on the block found no leaf for
+``chain_out_valid`` within reach, which stays at a spread of 8.7 ps.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +93,7 @@ block.
    * - port spread
      - 20.5 ps
      - 9.2 ps
-     - 9.3 ps
+     - 8.7 ps
    * - clock skew
      - 50.2 ps
      - 49.0 ps
