@@ -39,6 +39,26 @@ rinjani_pke_1500,spectrum_rate_ratio,1
 rinjani_pke_1500,synth_cells,55960
 rinjani_pke_1500,timed_endpoints,67784
 rinjani_pke_1500,wire_length_um,909467
+rinjani_pke_1500_eco1,bench_lanes,16
+rinjani_pke_1500_eco1,bench_workload_cycles,1024
+rinjani_pke_1500_eco1,bench_workload_end_ns,16215.8
+rinjani_pke_1500_eco1,bench_workload_spectra,64
+rinjani_pke_1500_eco1,bench_workload_start_ns,15533.4
+rinjani_pke_1500_eco1,cell_area_um2,11996.7
+rinjani_pke_1500_eco1,core_area_um2,29080.2
+rinjani_pke_1500_eco1,die_area_um2,60862.3
+rinjani_pke_1500_eco1,excepted_endpoints,2336
+rinjani_pke_1500_eco1,exceptions,10
+rinjani_pke_1500_eco1,hold_slack_ns,0.011219
+rinjani_pke_1500_eco1,max_delays_ns,0.6666
+rinjani_pke_1500_eco1,period_ns,0.6666
+rinjani_pke_1500_eco1,pixel_rate_gpixel_s,24.0024
+rinjani_pke_1500_eco1,power_mw,109.506
+rinjani_pke_1500_eco1,setup_slack_ns,0.023146
+rinjani_pke_1500_eco1,spectrum_rate_ratio,1
+rinjani_pke_1500_eco1,synth_cells,56063
+rinjani_pke_1500_eco1,timed_endpoints,67800
+rinjani_pke_1500_eco1,wire_length_um,909473
 rinjani_pke_eco1,bench_lanes,16
 rinjani_pke_eco1,bench_workload_cycles,1024
 rinjani_pke_eco1,bench_workload_end_ns,16296.4
@@ -99,6 +119,26 @@ rinjani_pke_eco3,spectrum_rate_ratio,1
 rinjani_pke_eco3,synth_cells,56300
 rinjani_pke_eco3,timed_endpoints,67768
 rinjani_pke_eco3,wire_length_um,890580
+rinjani_pke_eco4,bench_lanes,16
+rinjani_pke_eco4,bench_workload_cycles,1024
+rinjani_pke_eco4,bench_workload_end_ns,16296.4
+rinjani_pke_eco4,bench_workload_spectra,64
+rinjani_pke_eco4,bench_workload_start_ns,15538.4
+rinjani_pke_eco4,cell_area_um2,11646.9
+rinjani_pke_eco4,core_area_um2,29080.2
+rinjani_pke_eco4,die_area_um2,60862.3
+rinjani_pke_eco4,excepted_endpoints,2336
+rinjani_pke_eco4,exceptions,10
+rinjani_pke_eco4,hold_slack_ns,0.008958
+rinjani_pke_eco4,max_delays_ns,0.74
+rinjani_pke_eco4,period_ns,0.7407
+rinjani_pke_eco4,pixel_rate_gpixel_s,21.6012
+rinjani_pke_eco4,power_mw,97.3032
+rinjani_pke_eco4,setup_slack_ns,0.02596
+rinjani_pke_eco4,spectrum_rate_ratio,1
+rinjani_pke_eco4,synth_cells,55565
+rinjani_pke_eco4,timed_endpoints,67784
+rinjani_pke_eco4,wire_length_um,899001
 rinjani_pke_pair-1.0,bench_lanes,16
 rinjani_pke_pair-1.0,bench_workload_cycles,1024
 rinjani_pke_pair-1.0,bench_workload_end_ns,20396.4
@@ -167,6 +207,23 @@ rinjani_pke_pair-1.3,setup_slack_ns,0.007501
 rinjani_pke_pair-1.3,synth_cells,8
 rinjani_pke_pair-1.3,timed_endpoints,2270
 rinjani_pke_pair-1.3,wire_length_um,16201.5
+rinjani_pke_pair-1.5,bench_lanes,16
+rinjani_pke_pair-1.5,bench_workload_cycles,1024
+rinjani_pke_pair-1.5,bench_workload_end_ns,20396.4
+rinjani_pke_pair-1.5,bench_workload_spectra,128
+rinjani_pke_pair-1.5,bench_workload_start_ns,19638.4
+rinjani_pke_pair-1.5,cell_area_um2,92.9183
+rinjani_pke_pair-1.5,core_area_um2,143206
+rinjani_pke_pair-1.5,die_area_um2,143206
+rinjani_pke_pair-1.5,excepted_endpoints,0
+rinjani_pke_pair-1.5,exceptions,2
+rinjani_pke_pair-1.5,hold_slack_ns,0.010776
+rinjani_pke_pair-1.5,period_ns,0.7407
+rinjani_pke_pair-1.5,power_mw,195.404
+rinjani_pke_pair-1.5,setup_slack_ns,0.021239
+rinjani_pke_pair-1.5,synth_cells,8
+rinjani_pke_pair-1.5,timed_endpoints,2270
+rinjani_pke_pair-1.5,wire_length_um,16201.5
 rinjani_pke_pair_1500,bench_lanes,16
 rinjani_pke_pair_1500,bench_workload_cycles,1024
 rinjani_pke_pair_1500,bench_workload_end_ns,20315.8
