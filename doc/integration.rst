@@ -468,3 +468,95 @@ flop within 16.4 um (``views_1500/rinjani_pke_spares.csv``).
 
 **Test.** The grade has its own 16 scan chains, with the four new readiness
 registers on them. Test patterns must be generated for the grade's netlist.
+
+Release 1.5
+-----------
+
+Release 1.5 replaces both grades. ``rinjani_pke_eco4`` is the 1.35 GHz
+block and ``rinjani_pke_1500_eco1`` the 1.5 GHz grade, each hardened again
+from RTL with the crossing fix of *Rinjani-PKE specification*, Release 1.5.
+They take the same slots as every earlier release, and a row still must not
+mix grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - 1.35 GHz block
+     - 1.5 GHz grade
+   * - LEF
+     - release 1.0's byte for byte (a copy is in ``views_1.5/``)
+     - release 1.0's byte for byte (a copy is in ``views_1500_1.5/``)
+   * - pin order
+     - release 1.0's, ``views_1.5/rinjani_pke.pins``
+     - release 1.4's, ``views_1500_1.5/rinjani_pke.pins``
+   * - Liberty at SS, TT and FF, SDC per mode, spare list
+     - ``views_1.5/``
+     - ``views_1500_1.5/``
+   * - GDS, netlists, SPEF
+     - ``make eco4-handoff`` copies them into ``views_1.5/``
+     - ``make grade-handoff`` copies them into ``views_1500_1.5/``
+   * - RTL model
+     - ``make eco4-src``
+     - ``make grade-src``
+
+**What the chip takes again.** Every mask layer, the Liberty views, the
+netlists, the SPEF and the spare lists. The die, macro row, pins, M7 straps,
+pin order and budgets are unchanged, so the chip's floorplan, grid, spine
+and port timing stay as they are, and its clock balance moves only by the
+latency change below.
+
+**Clock and power.** Figures are from the release run of commit 42d81d8
+(``runs/release_1_5.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.35 GHz block
+     - 1.5 GHz grade
+   * - ``core_clk`` insertion at SS, TT, FF
+     - 318.6, 240.1, 196.6 ps
+     - 324.9, 246.4, 202.1 ps
+   * - skew at SS
+     - 30.5 ps
+     - 49.0 ps
+   * - west and east port registers at SS
+     - within 8.7 ps
+     - within 9.2 ps
+   * - power at TT, leakage
+     - 97.3 mW, 0.17 mW
+     - 109.5 mW, 0.22 mW
+   * - static drop, the block fed at the M7 pins
+     - 0.82%
+     - 0.60%
+   * - SLVT share
+     - 5.5%
+     - 8.8%
+   * - spectrum port setup slack at SS
+     - 49.8 ps
+     - 45.8 ps
+
+The insertion delay at SS moves by 3.3 ps against release 1.3 and 8.0 ps
+against release 1.4, so the chip balances its spine again to the new
+Liberty views. The pair
+keeps its three reset retiming stages and the release 1.0 pair's layout for
+the 1.35 GHz block; the grade's pair is routed against the grade's views.
+
+**Spares.** Each block has release 1.2's 88 spare modules of 16 cells,
+none used, placed with the logic: a spare flop within 14.3 um (1.35 GHz) and
+17.0 um (grade) of every core-clock register, none in a zone. The lists are
+``views_1.5/rinjani_pke_spares.csv`` and
+``views_1500_1.5/rinjani_pke_spares.csv``.
+
+**Software.** A staged read whose core is reset while the command waits
+answers ERROR, or OKAY with the memory word in ``MEM_DATA``, never OKAY with
+zeros. A fabric reset no longer changes a staged command or configuration
+word on its way to the core: the command is carried out whole or not at
+all, and the core takes a configuration word sent just before the reset
+whole or not at all, until the fabric sends the registers again after the
+reset. ``STATUS.READY`` rises at the sixth
+``fabric_clk`` edge after the core leaves reset (the seventh in the grade).
+
+**Test.** Both netlists are new, with their own 16 scan chains, so test
+patterns must be generated again for each.

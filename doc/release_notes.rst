@@ -1,6 +1,94 @@
 Rinjani-PKE release notes
 =========================
 
+Release 1.5
+-----------
+
+Release 1.5 mends the fabric/core crossing of both grades and hardens both
+again from RTL. ``rinjani_pke_eco4`` is the 1.35 GHz block and the product
+of record, in place of release 1.3, and ``rinjani_pke_1500_eco1`` is the
+1.5 GHz grade, in place of release 1.4. Both keep release 1.0's die, pins,
+pin order and LEF, so the chip places them in the same slots.
+
+What changed
+~~~~~~~~~~~~
+
+* RTL: one patch, ``eco/crossing_reset/rtl.patch``, in both grades. The
+  core's read word (``mem_write_data``) has no reset, so a staged read
+  whose acknowledge crossed a core reset answers OKAY with the memory word
+  and no longer with zeros. The fabric clears the staged command, the
+  staging words and the held configuration word at the third edge of its
+  reset instead of the first, so a fabric reset just after a request
+  toggle no longer changes the words that the core loads.
+* Interface: the read word is the one core register that a core reset
+  leaves; a staged command under way at a fabric reset is carried out whole
+  or not at all; a command that a core reset meets may answer OKAY within
+  four fabric cycles with a read's word loaded, and ERROR leaves
+  ``MEM_DATA`` unchanged. The figures for READY and ``spec_ready`` after a
+  core reset, the chain's latency and credit timing, ``CONFIG_PENDING``,
+  ``FRAMING`` and the events around resets are given as the design shows
+  them.
+* Layout: both grades are placed and routed anew with the grade's stage
+  scripts and the spares placed with the logic. The 1.35 GHz block thereby
+  takes the grade's port hold padding, port clock driver balance, clock
+  buffers under the VDD straps and 30 ps spectrum margin in its stages.
+  Three repairs were added to the stages: a clock buffer whose nearest
+  strap lies under a macro's halo goes to the nearest strap within its row,
+  spare modules that the spare check names at the end of the clock tree
+  stage are shifted until it passes, and a port register alone on a core
+  leaf far off the port registers' routed mean takes another leaf
+  (``flow/cts_repairs.tcl``, ``flow/eco_port_clocks.tcl``). Every mask
+  layer differs from releases 1.3 and 1.4.
+* Views: ``views_1.5/`` and ``views_1500_1.5/``, with new Liberty views,
+  SDC and spare lists. The LEF and pin order equal release 1.0's for the
+  1.35 GHz block and release 1.4's for the grade.
+* Benches: the ``core_reset`` and ``fabric_reset`` runs sweep the crossing
+  under each reset (``eco/crossing_reset/bench.patch``), and ``make
+  check-crossing-hold`` runs those sweeps with a checker bound to the
+  crossing unit.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+From a fresh clone of commit 42d81d8 with ``build/`` empty, ``make signoff
+SIGNOFF_FLAGS=--record`` built both blocks and both pairs to GDS, ran the
+sign-off command on the four levels and every project check, and ended with
+exit status 0 (``runs/release_1_5.rst``).
+
+* ``rinjani_pke_eco4``: SIGNOFF PASS, 29 checks. Setup +26.0 ps at SS, hold
+  +9.0 ps at FF, 97.3 mW at TT, static drop 0.82%.
+* ``rinjani_pke_1500_eco1``: SIGNOFF PASS, 29 checks. Setup +23.1 ps at SS,
+  hold +11.2 ps at FF, 109.5 mW at TT, static drop 0.60%.
+* ``rinjani_pke_pair-1.5``: 27 checks pass, setup +21.2 ps and hold
+  +10.8 ps; the VDD drop stays on its 'tool:' row (SIGNOFF OPEN).
+* ``rinjani_pke_pair_1500-1.5``: 27 checks pass, setup +7.5 ps and hold
+  +11.2 ps; the VDD drop stays on its 'tool:' row (SIGNOFF OPEN).
+
+The project's checks on both blocks and pairs passed, each with its
+must-fail case: the crossing hold check on both grades' RTL (and its
+failure on the RTL without the patch), the clock tree at three corners and
+both modes, the Vt share, utilization, floorplan and scan coverage, scan
+shift, unknowns after reset, the flow check, the spare check, the spectrum
+margin, the grade's pin order, and on the pairs flat timing, pin partners,
+router and grid drop.
+
+Release 1.5 is therefore **not signed off** as a whole, for the same reason
+as releases 1.0 to 1.4: the pairs' VDD drop rows.
+
+What is open and why
+~~~~~~~~~~~~~~~~~~~~
+
+* ``rinjani_pke_pair:ir:drop/VDD`` and ``rinjani_pke_pair_1500:ir:drop/VDD``,
+  the sign-off command's drop analysis of a hardened block.
+* The bench reads the ports alone, so a staged command cleared by a fabric
+  reset is seen only by the crossing hold check, which binds into the RTL.
+* Port register clock drivers that carry several port registers are
+  balanced on placement estimates only.
+* The 1.35 GHz block keeps the readiness window that the grade's patch
+  closes (139 ps); it is derived from traces and was not seen to fail.
+* The GDS, netlists and SPEF are made by ``make eco4-handoff`` and ``make
+  grade-handoff`` and are not kept in the repository.
+
 Release 1.4
 -----------
 

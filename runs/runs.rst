@@ -428,3 +428,33 @@ after it. Area is standard cells by LEF, macros apart (26,089 um2).
      - 0 router, deck pass
      - 12,106 (placed)
      - grade_closure
+   * - release 1.5 run 1, both grades from RTL
+     - 8498bff
+     - sign-off (grade: drop on VSS fails)
+     - +18.8 (block), +14.7 (grade) (ECO)
+     - 0
+     - +12.1, +10.8
+     - none
+     - 0 router
+     - not recorded
+     - release_1_5_closure
+   * - release 1.5 run 2, row-end clock buffers moved
+     - 6dbde93
+     - project checks (grade: spares and port spread fail)
+     - +21.9, +21.8 (ECO)
+     - 0
+     - +12.1, +12.0
+     - none
+     - 0 router
+     - not recorded
+     - release_1_5_closure
+   * - release 1.5 run 4, released layouts
+     - 35ebaf4, d5bb493
+     - sign-off, all but the pairs' tool rows
+     - +26.0 (block), +23.1 (grade) (sign-off)
+     - 0
+     - +9.0, +11.2 (FF)
+     - none
+     - 0 router, deck pass
+     - 11,647 (block), 11,997 (grade), placed
+     - release_1_5
