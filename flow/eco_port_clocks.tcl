@@ -9,6 +9,8 @@ source flow/eco.tcl
 # port register that stands alone on its driver and more than 6 ps off the
 # routed mean moves to the ungated core leaf within 25 um whose sinks'
 # routed arrival is nearest that mean, and the two nets are routed again.
+# Only a register that already hangs on an ungated core leaf moves, so that
+# no register leaves its clock gate.
 set port_clocks {}
 foreach port [get_ports -filter "direction == input" {chain_* ts_*}] {
     foreach pin [get_fanout -from $port -endpoints_only] {
@@ -67,6 +69,11 @@ dict for {name -} $port_clocks {
     }
     set own [arrival $name]
     if {$shared || abs($own - $port_mean) <= 6.0} continue
+    if {![string match clkbuf_leaf_*_core_clk [$driver getName]]} {
+        puts [format "eco_port_clocks: %s stays on %s, %.1f ps against the mean %.1f ps, not an ungated core leaf" \
+            $name [$driver getName] $own $port_mean]
+        continue
+    }
 
     lassign [[$iterm getInst] getLocation] x y
     set best ""
